@@ -18,6 +18,36 @@ package cistus_pkg;
     return (difference != '0) && !difference[KEY_WIDTH-1];
   endfunction
 
+  // Both orders of a pair of keys. The first comes before or equals the second, or the second comes strictly
+  // before the first. Neither holds when the keys are exactly half the key space apart.
+  typedef struct packed {
+    logic first_not_after;
+    logic second_before;
+  } key_order_t;
+
+  // Bit 39 of second - first is second[39] ^ first[39] ^ (second[38:0] < first[38:0]). The low compare is built
+  // as a balanced tree, because area-driven mapping leaves a subtraction as a long carry chain.
+  function automatic key_order_t key_order(input logic [KEY_WIDTH-1:0] first, input logic [KEY_WIDTH-1:0] second);
+    logic [63:0] greater;
+    logic [63:0] equal;
+    logic        difference_top;
+    key_order_t  order;
+    greater = '0;
+    equal = '1;
+    greater[KEY_WIDTH-2:0] = first[KEY_WIDTH-2:0] & ~second[KEY_WIDTH-2:0];
+    equal[KEY_WIDTH-2:0] = ~(first[KEY_WIDTH-2:0] ^ second[KEY_WIDTH-2:0]);
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        greater[i] = greater[2*i+1] | (equal[2*i+1] & greater[2*i]);
+        equal[i] = equal[2*i+1] & equal[2*i];
+      end
+    end
+    difference_top = second[KEY_WIDTH-1] ^ first[KEY_WIDTH-1] ^ greater[0];
+    order.first_not_after = !difference_top;
+    order.second_before = difference_top && !equal[0];
+    return order;
+  endfunction
+
   function automatic logic [KEY_WIDTH-1:0] record_key(input logic [RECORD_WIDTH-1:0] record,
                                                       input logic [EPOCH_WIDTH-1:0] epoch);
     if (record[30:29] == TYPE_EPOCH)

@@ -1,0 +1,271 @@
+// Fail FIFOs of two channels in one two-port SRAM
+//
+// Each channel stages its records in three registers, and port A writes one staged record a cycle into the
+// channel's half of the SRAM, taking turns when both channels have one. Port B reads for a channel whose head
+// queue has room for the read and for every read in flight, and a pop from the merge in the same cycle counts as
+// room. The read decision is prepared for every outcome of the merge, and the late pop only moves the read
+// address mux in front of the SRAM, so the refill loop closes in three edges. The read data is caught in a
+// register at the SRAM pins before it moves on to the head queue.
+module fifo_pair #(
+  parameter int HEAD_DEPTH = 3
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic [1:0]       push,
+  input  logic [1:0][31:0] push_record,
+  output logic [1:0][7:0]  free_places,
+  output logic [1:0]       stage_room,
+
+  input  logic [1:0]       select,
+  input  logic             pop_allowed,
+
+  output logic             read_valid,
+  output logic             read_channel,
+  output logic [31:0]      read_record
+);
+
+  localparam int STAGE_DEPTH = 3;
+  localparam int FIFO_DEPTH = 128;
+  localparam logic [7:0] PLACES = 8'(STAGE_DEPTH + FIFO_DEPTH);
+
+  logic [1:0][31:0]                  head_record;
+  logic [1:0][6:0]                   write_pointer;
+  logic [1:0]                        pending;
+  logic [1:0]                        write_grant;
+  logic                              write_turn;
+  logic                              write_enable;
+  logic [7:0]                        write_address;
+  logic [31:0]                       write_data;
+
+  logic [1:0][HEAD_DEPTH-1:0]        claimed;
+  logic                              read_turn;
+  logic [1:0][6:0]                   read_pointer;
+  logic [1:0]                        nonempty;
+  logic [1:0]                        issue;
+  logic [1:0]                        selected_issue;
+  logic [1:0][HEAD_DEPTH-1:0]        selected_claimed;
+  logic                              selected_turn;
+  logic [1:0][HEAD_DEPTH-1:0]        next_claimed;
+  logic                              next_read_turn;
+  logic                              read_enable;
+  logic                              address_upper;
+  logic [7:0]                        read_address;
+  logic                              data_valid;
+  logic                              data_channel;
+  logic [31:0]                       read_data;
+  logic                              read_clk;
+
+  // Port A arbitration
+  assign write_grant[1] = pending[1] & (~pending[0] | write_turn);
+  assign write_grant[0] = pending[0] & ~write_grant[1];
+  assign write_enable = pending[0] | pending[1];
+  assign write_address = write_grant[1] ? {1'b1, write_pointer[1]} : {1'b0, write_pointer[0]};
+  assign write_data = write_grant[1] ? head_record[1] : head_record[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_turn <= 1'b0;
+    end else if (write_enable) begin
+      write_turn <= write_grant[0];
+    end
+  end
+
+  // Staging, pointers and free places of each channel
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    logic [STAGE_DEPTH-1:0]       stage_valid;
+    logic [STAGE_DEPTH-1:0][31:0] stage_record;
+    logic [STAGE_DEPTH-1:0]       kept;
+    logic [STAGE_DEPTH-1:0]       load;
+    logic [STAGE_DEPTH-1:0]       shift;
+    logic [6:0]                   write_count;
+    logic [6:0]                   read_count;
+    logic [7:0]                   stored;
+    logic [7:0]                   unread;
+    logic                         freed;
+    logic [6:0]                   read_next;
+    logic [7:0]                   free_count;
+
+    // The SRAM half holds written records until port B has read them
+    assign pending[c] = stage_valid[0] & ~stored[7];
+    assign head_record[c] = stage_record[0];
+
+    // Entries still full after this cycle's SRAM write
+    assign kept = write_grant[c] ? (stage_valid >> 1) : stage_valid;
+    assign stage_room[c] = ~kept[STAGE_DEPTH-1];
+
+    for (genvar i = 0; i < STAGE_DEPTH; i++) begin : g_entry
+      logic        entry_clk;
+      logic [31:0] entry_next;
+      logic [31:0] held_record;
+
+      if (i == 0) begin : g_head
+        assign load[i] = push[c] & ~kept[i];
+      end else begin : g_body
+        assign load[i] = push[c] & kept[i-1] & ~kept[i];
+      end
+
+      if (i == STAGE_DEPTH - 1) begin : g_tail
+        assign shift[i] = 1'b0;
+        assign entry_next = push_record[c];
+      end else begin : g_move
+        assign shift[i] = write_grant[c] & stage_valid[i+1];
+        assign entry_next = shift[i] ? stage_record[i+1] : push_record[c];
+      end
+
+      cistus_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (load[i] | shift[i]),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        held_record <= entry_next;
+      end
+
+      assign stage_record[i] = held_record;
+    end
+
+    // A read frees its SRAM place and its free place one edge after the read, when the data register holds it.
+    // That keeps the counters off the late read decision, and only delays a freed place by one cycle.
+    assign freed = data_valid & (data_channel == c);
+    assign unread = stored + 8'(write_grant[c]) - 8'(freed);
+    assign read_next = read_count + 7'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_valid <= '0;
+        write_count <= '0;
+        read_count <= '0;
+        stored <= '0;
+        nonempty[c] <= 1'b0;
+        free_count <= PLACES;
+      end else begin
+        stage_valid <= kept | load;
+        write_count <= write_count + 7'(write_grant[c]);
+        stored <= unread;
+        free_count <= free_count - 8'(push[c]) + 8'(freed);
+        if (issue[c]) begin
+          read_count <= read_next;
+          nonempty[c] <= unread > 8'd1;
+        end else begin
+          nonempty[c] <= unread != '0;
+        end
+        assert (!(push[c] && !stage_room[c]));
+        assert (stored <= 8'(FIFO_DEPTH));
+        assert (nonempty[c] == (stored > 8'(freed)));
+        assert (free_count <= PLACES);
+      end
+    end
+
+    assign write_pointer[c] = write_count;
+    assign read_pointer[c] = read_count;
+    assign free_places[c] = free_count;
+  end
+
+  // Port B arbitration for each outcome of the merge: no pop from this pair (0), a pop of the lower channel (1)
+  // or of the upper channel (2). A channel's claims (head entries plus reads in flight) are kept as a thermometer
+  // code, so that neither the credit nor the update needs an adder behind the merge. Only entries written at an
+  // earlier edge are read, so port B never reads the address that port A writes.
+  for (genvar outcome = 0; outcome < 3; outcome++) begin : g_outcome
+    logic [1:0]                  pop;
+    logic [1:0]                  eligible;
+    logic [1:0]                  choice;
+    logic [1:0][HEAD_DEPTH-1:0]  claimed_after;
+    logic                        turn_after;
+
+    assign pop[0] = outcome == 1;
+    assign pop[1] = outcome == 2;
+
+    for (genvar c = 0; c < 2; c++) begin : g_channel
+      assign eligible[c] = nonempty[c] & (~claimed[c][HEAD_DEPTH-1] | pop[c]);
+      assign claimed_after[c] = (choice[c] & ~pop[c]) ? {claimed[c][HEAD_DEPTH-2:0], 1'b1}
+                              : (pop[c] & ~choice[c]) ? {1'b0, claimed[c][HEAD_DEPTH-1:1]}
+                              : claimed[c];
+    end
+
+    assign choice[1] = eligible[1] & (~eligible[0] | read_turn);
+    assign choice[0] = eligible[0] & ~choice[1];
+    assign turn_after = (choice[0] | choice[1]) ? choice[0] : read_turn;
+  end
+
+  // The merge decides late in the cycle, so it only picks one of the prepared outcomes, and the output
+  // handshake picks last
+  always_comb begin
+    if (select[0]) begin
+      selected_issue = g_outcome[1].choice;
+      selected_claimed = g_outcome[1].claimed_after;
+      selected_turn = g_outcome[1].turn_after;
+    end else if (select[1]) begin
+      selected_issue = g_outcome[2].choice;
+      selected_claimed = g_outcome[2].claimed_after;
+      selected_turn = g_outcome[2].turn_after;
+    end else begin
+      selected_issue = g_outcome[0].choice;
+      selected_claimed = g_outcome[0].claimed_after;
+      selected_turn = g_outcome[0].turn_after;
+    end
+  end
+
+  assign issue = pop_allowed ? selected_issue : g_outcome[0].choice;
+  assign next_claimed = pop_allowed ? selected_claimed : g_outcome[0].claimed_after;
+  assign next_read_turn = pop_allowed ? selected_turn : g_outcome[0].turn_after;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claimed <= '0;
+      read_turn <= 1'b0;
+    end else begin
+      claimed <= next_claimed;
+      read_turn <= next_read_turn;
+      assert (!(select[0] && pop_allowed && !claimed[0][0]));
+      assert (!(select[1] && pop_allowed && !claimed[1][0]));
+    end
+  end
+
+  // The SRAM reads whenever a channel has a written entry, and the late decision only steers the address to the
+  // channel that gets the read. A read that no channel takes is discarded at the pin register.
+  assign read_enable = nonempty[0] | nonempty[1];
+  assign address_upper = issue[1] | (~issue[0] & ~nonempty[0]);
+  assign read_address = address_upper ? {1'b1, read_pointer[1]} : {1'b0, read_pointer[0]};
+
+  cistus_sram_2p u_sram (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data)
+  );
+
+  // Read data at the SRAM pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_valid <= 1'b0;
+      data_channel <= 1'b0;
+      read_valid <= 1'b0;
+      read_channel <= 1'b0;
+    end else begin
+      data_valid <= issue[0] | issue[1];
+      data_channel <= issue[1];
+      read_valid <= data_valid;
+      read_channel <= data_channel;
+    end
+  end
+
+  cistus_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (data_valid),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_record <= read_data;
+  end
+
+endmodule
