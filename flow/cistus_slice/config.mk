@@ -1,0 +1,79 @@
+# ORFS design configuration of the slice partition
+
+CISTUS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export CISTUS_ROOT
+export CISTUS_CONSTRAINTS = $(CISTUS_ROOT)/constraints
+SLICE_FLOW = $(CISTUS_ROOT)/flow/cistus_slice
+FLOW_LIB = $(CISTUS_ROOT)/flow/lib
+
+export DESIGN_NAME = cistus_slice
+export DESIGN_NICKNAME = cistus_slice
+export PLATFORM = ihp-sg13g2
+
+# Synthesis
+SLICE_VERILOG_FILES ?= $(addprefix $(CISTUS_ROOT)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(CISTUS_ROOT)/designs/cistus_slice.json'))['files']))"))
+export VERILOG_FILES = $(SLICE_VERILOG_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7299
+export SDC_FILE = $(CISTUS_CONSTRAINTS)/cistus_slice_flow.sdc
+
+# A trial build may set the head queue depth (SLICE_HEAD_DEPTH=4 on make's
+# command line); otherwise the RTL's default stands.
+ifneq ($(SLICE_HEAD_DEPTH),)
+export VERILOG_TOP_PARAMS = HEAD_DEPTH $(SLICE_HEAD_DEPTH)
+endif
+
+# SRAM views, which the platform does not carry for the two-port macros
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export CORNERS = slow fast
+
+# Floorplan
+# The core is two SRAMs and the 40 um gap wide. Its height follows from
+# SLICE_CELL_AREA, the expected final standard-cell area after the tree and
+# repair, at SLICE_UTILIZATION of the core outside the four SRAMs.
+export SLICE_CELL_AREA ?= 445000
+export SLICE_UTILIZATION ?= 0.56
+SLICE_MARGIN_X = 3.84
+SLICE_MARGIN_Y = 3.78
+SLICE_CORE_WIDTH = 1445.76
+SLICE_CORE_HEIGHT := $(shell awk 'BEGIN { h = ($(SLICE_CELL_AREA) / $(SLICE_UTILIZATION) + 4 * 702.83 * 136.97) / $(SLICE_CORE_WIDTH); printf "%.2f", 3.78 * int(h / 3.78 + 0.999) }')
+SLICE_DIE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", $(SLICE_CORE_WIDTH) + 2 * $(SLICE_MARGIN_X) }')
+SLICE_DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(SLICE_CORE_HEIGHT) + 2 * $(SLICE_MARGIN_Y) }')
+export DIE_AREA = 0 0 $(SLICE_DIE_WIDTH) $(SLICE_DIE_HEIGHT)
+export CORE_AREA = $(SLICE_MARGIN_X) $(SLICE_MARGIN_Y) $(shell awk 'BEGIN { printf "%.2f %.2f", $(SLICE_MARGIN_X) + $(SLICE_CORE_WIDTH), $(SLICE_MARGIN_Y) + $(SLICE_CORE_HEIGHT) }')
+
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_LIB)/tracks.tcl
+export FASTROUTE_TCL = $(SLICE_FLOW)/route.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+export TAPCELL_TCL = $(SLICE_FLOW)/keepout.tcl
+export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY ?= 0.62
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/placement.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/detail_place.tcl
+export TNS_END_PERCENT = 100
+
+# Clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_FLOW)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/route.tcl

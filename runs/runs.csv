@@ -1,0 +1,23 @@
+run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells
+001_synth_depth4,2026-12-25 06:07,synthesis,,,,,,346148,,18957
+002_synth_depth3,2026-12-25 06:07,synthesis,,,,,,316088,,17871
+003_place_depth4,2026-12-25 06:09,detailed placement,-1.406,-129.415,-0.533,,,456115,54.0,26995
+004_place_depth3,2026-12-25 06:09,detailed placement,-0.714,-57.115,-0.511,,,415322,54.1,25249
+005_place_depth4_repair,2026-12-25 06:13,placement repair,-0.298,-0.363,0.000,,,426357,50.5,26047
+006_place_depth3_repair,2026-12-25 06:15,placement repair,-0.022,-0.043,0.005,,,399413,52.0,24733
+007_slice_place,2026-12-25 06:24,detailed placement,-0.023,-0.025,-0.540,95,,419908,49.7,25575
+008_route_probe,2026-12-25 06:27,global route,,,,0,,419908,49.7,25575
+009_top_synth,2026-12-25 06:31,synthesis,,,,,,211796,,11785
+010_top_floorplan,2026-12-25 06:29,floorplan,,,,,,216318,12.8,12666
+012_slice_place,2026-12-25 06:31,detailed placement,0.051,0.000,-0.556,,,416080,49.3,25519
+013_cts_probe,2026-12-25 06:32,clock tree and repair,0.015,0.000,0.052,0,,477849,56.6,27265
+011_top_place_trial,2026-12-25 06:38,detailed placement,-0.690,-17.670,,,,243968,14.7,14914
+014_slice_place,2026-12-25 06:41,detailed placement,-0.004,-0.005,-0.559,,,414304,48.1,25685
+015_slice_cts,2026-12-25 06:42,clock tree and repair,-0.001,-0.001,0.050,0,,476911,55.4,27458
+016_route_probe,2026-12-25 06:58,detailed route,0.004,0.000,0.050,0,1,477619,55.5,27512
+017_clean_place,2026-12-25 07:03,detailed placement,-0.033,-0.033,-0.540,,,386725,44.9,23955
+018_trial_depth3,2026-12-25 07:08,detailed placement,0.029,0.000,-0.554,,,387844,48.8,24012
+019_trial_depth4,2026-12-25 07:09,detailed placement,0.002,0.000,-0.553,,,418934,52.7,26039
+020_slice_place,2026-12-25 07:14,detailed placement,0.029,0.000,-0.554,,,387844,48.8,24012
+021_slice_cts,2026-12-25 07:16,clock tree and repair,-0.017,-0.017,0.049,,,445927,56.1,25694
+022_route_probe,2026-12-25 07:31,detailed route,0.001,0.000,0.050,0,0,446974,56.2,25786
