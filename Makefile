@@ -91,3 +91,7 @@ ci:
 	bash scripts/ci.sh
 
 -include flow/cistus_flc/rules.mk
+
+# The project's own simulation, timing and layout checks
+-include scripts/checks.mk
+-include scripts/layout_checks.mk

@@ -1,0 +1,167 @@
+// Scan shift through every chain of a cistus_slice or cistus_flc netlist
+`timescale 1ns/1ps
+
+module scan_shift_tb #(
+  parameter int CHAINS = 4,
+  parameter int MAX_LENGTH = 4096,
+  parameter int PATTERN = 512
+);
+
+  localparam real PERIOD_NS = 40.0;
+  localparam int HISTORY = 2 * (MAX_LENGTH + PATTERN);
+
+  logic              clk = 1'b0;
+  logic              rst_n = 1'b1;
+  logic              scan_en = 1'b1;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
+
+`ifdef SCAN_TOP_LEVEL
+  // Both clocks shift together at 25 MHz, since no chain mixes them
+  logic pclk;
+  assign pclk = clk;
+
+  cistus_flc dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (rst_n),
+    .cmp_fail     (32'h0),
+    .cmp_mask     (32'h0),
+    .cycle_valid  (1'b0),
+    .cycle_count  (40'h0),
+    .stream_valid (),
+    .stream_ready (1'b0),
+    .stream_data  (),
+    .apb_sel      (1'b0),
+    .apb_enable   (1'b0),
+    .apb_write    (1'b0),
+    .apb_addr     (12'h0),
+    .apb_wdata    (32'h0),
+    .apb_rdata    (),
+    .apb_ready    (),
+    .apb_slverr   (),
+    .test_mode    (1'b1),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+`else
+  cistus_slice dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .cmp_fail           (8'h0),
+    .cmp_mask           (8'h0),
+    .cycle_valid        (1'b0),
+    .cycle_count        (40'h0),
+    .rec_valid          (),
+    .rec_ready          (1'b0),
+    .rec_data           (),
+    .rec_channel        (),
+    .rec_epoch          (),
+    .ovf_event          (),
+    .cfg_channel_enable (8'h0),
+    .cfg_parity_inject  (8'h0),
+    .cfg_flush          (1'b0),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+`endif
+
+  always #(PERIOD_NS / 2.0) clk = ~clk;
+
+  // Drives one bit into every chain after the falling edge and returns what
+  // the chain ends show before the next rising edge
+  task automatic shift(input logic [CHAINS-1:0] bits, output logic [CHAINS-1:0] seen);
+    @(negedge clk);
+    scan_in = bits;
+    #1;
+    seen = scan_out;
+  endtask
+
+  logic [CHAINS-1:0] seen;
+  logic [CHAINS-1:0] idle;
+  logic [CHAINS-1:0] sent [HISTORY];
+  logic [CHAINS-1:0] received [HISTORY];
+  int                length [CHAINS];
+  int                compared [CHAINS];
+  int                mismatches [CHAINS];
+  int                longest;
+  int                steps;
+  int                failures;
+  string             polarity;
+
+  initial begin
+    // Flush every chain with zeros, so that each end shows its idle level
+    for (int i = 0; i < MAX_LENGTH + 4; i++) begin
+      shift('0, seen);
+    end
+    idle = seen;
+
+    // A single one measures each chain's length
+    for (int c = 0; c < CHAINS; c++) begin
+      length[c] = -1;
+    end
+    for (int i = 0; i < MAX_LENGTH + 4; i++) begin
+      shift(i == 0 ? {CHAINS{1'b1}} : {CHAINS{1'b0}}, seen);
+      for (int c = 0; c < CHAINS; c++) begin
+        if (length[c] < 0 && seen[c] !== idle[c]) begin
+          length[c] = i;
+        end
+      end
+    end
+
+    // A random pattern, then its inverse, each shifted all the way through
+    longest = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      longest = length[c] > longest ? length[c] : longest;
+    end
+    steps = 2 * (longest + PATTERN);
+    for (int i = 0; i < steps; i++) begin
+      if (i < steps / 2) begin
+        for (int c = 0; c < CHAINS; c++) begin
+          sent[i][c] = 1'($urandom);
+        end
+      end else begin
+        sent[i] = ~sent[i - steps / 2];
+      end
+      shift(sent[i], received[i]);
+    end
+
+    // Each end must repeat its input delayed by the chain's length
+    failures = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      compared[c] = 0;
+      mismatches[c] = 0;
+      if (length[c] < 0) begin
+        $display("SCAN chain %0d: nothing arrives at scan_out[%0d] within %0d shifts", c, c, MAX_LENGTH + 4);
+        failures++;
+        continue;
+      end
+      for (int i = length[c]; i < steps; i++) begin
+        compared[c]++;
+        if (received[i][c] !== (sent[i - length[c]][c] ^ idle[c])) begin
+          mismatches[c]++;
+        end
+      end
+      polarity = "not inverting";
+      if (idle[c]) begin
+        polarity = "inverting";
+      end
+      $display("SCAN chain %0d: length %0d, %s, %0d bits of a random pattern and its inverse compared, %0d mismatches",
+               c, length[c], polarity, compared[c], mismatches[c]);
+      if (mismatches[c] != 0 || length[c] == 0) begin
+        failures++;
+      end
+    end
+
+    if (failures == 0) begin
+      $display("SCAN PASS %0d chains", CHAINS);
+    end else begin
+      $display("SCAN FAIL %0d of %0d chains", failures, CHAINS);
+    end
+    $finish;
+  end
+
+endmodule
