@@ -21,7 +21,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=traffic +seed=1"]
+    "plusargs": [
+      "+test=traffic +seed=1",
+      "+test=latency",
+      "+test=burst_in_phase",
+      "+test=burst_opposite",
+      "+test=overflow_epoch",
+      "+test=drain_one",
+      "+test=wrap40",
+      "+test=flush_end",
+      "+test=merge_no_winner",
+      "+test=virus",
+      "+test=fixed_cases",
+      "+test=traffic +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cistus_model.py",
