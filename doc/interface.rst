@@ -72,6 +72,14 @@ whole run is dropped: its data record is discarded when the run ends. A run
 without an epoch record whose data record finds no free place loses that
 record. The reserved place is never given to another record.
 
+Places are counted over staging and FIFO together, and a record also needs a
+free place in its staging queue when it is written. A staging queue fills
+while its FIFO has room only when the two channels of a pair keep port A busy
+in every cycle and epoch records collect behind their data records. With a
+count that advances by one each cycle, that takes more than one wrap of
+start cycle bits 15:0 within one such stretch. A record that finds its staging
+queue full is lost, a reserved data record included.
+
 Every lost record (an epoch record refused at the start of a run, and the
 data record of a dropped run or one that found no place) raises the channel's
 ``ovf_event`` bit for one cycle, in the cycle in which the record would have
@@ -126,7 +134,10 @@ valid keys span half of the key space or more (for example after a corrupted
 epoch), the merge takes the lowest valid input. A merge therefore always
 takes a record when any input holds one, and takes at most one per cycle.
 
-The following is guaranteed at the ports:
+The following is guaranteed at the ports while the keys present in the design
+span less than half of the key space. A tie counts as the lower channel's
+(slice's) key coming first.
+
 
 * The records of one channel leave in the order in which its encoder wrote
   them.
@@ -138,10 +149,19 @@ The following is guaranteed at the ports:
 * As seen at the slice ports with ``rec_ready`` held high: a record B whose
   key comes after that of record A leaves ahead of A only if B leaves no
   later than 12 cycles after the cycle in which A's run ended.
-* As seen at the top ports with ``stream_ready`` held high and at most one
-  record per cycle offered over any 64 cycles: a record B whose key comes
-  after that of record A leaves ahead of A only if B leaves no later than 24
-  cycles after the cycle in which A's run ended.
+* As seen at the top ports with ``stream_ready`` held high, and while no
+  more than eight records are written by all channels together in any eight
+  consecutive cycles: a record B whose key comes after that of record A
+  leaves ahead of A only if B leaves no later than 24 cycles after the cycle
+  in which A's run ended.
+
+For an epoch record, the cycle in which its run ended is read as the cycle
+in which the record was written (the run's first cycle).
+
+The cycle bounds are not kept through a burst beyond that rate, such as an
+epoch change on every channel at once. The top drains one record per cycle,
+so a record can then wait behind the burst in its slice queue while later
+keys of other slices pass it, and only the structural rule above holds.
 
 A record therefore leaves out of key order only in a short window around the
 end of its run. Note that keys follow the start cycle, so a long run that
@@ -156,6 +176,14 @@ With one channel active and ``rec_ready`` high, a data record leaves the
 slice (``rec_valid`` and ``rec_ready`` high at an edge) at most 10 edges
 after the edge that captures the cycle that ends its run. The measured figure
 is printed by the slice testbench as ``record_latency_cycles``.
+
+Throughput
+~~~~~~~~~~
+
+While records wait and the output is ready, a slice delivers one record per
+cycle and the top one beat per cycle. This holds for any set of backlogged
+channels, including one channel alone and the two channels of one pair, since
+each pair's read port and each merge move one record per cycle.
 
 Top level ports
 ---------------
@@ -263,9 +291,9 @@ and ``apb_slverr`` are valid in the cycle with ``apb_ready`` high. Addresses
 are byte addresses of 32-bit registers, and ``apb_addr[1:0]`` is ignored.
 
 Each transfer is passed to the register file in the ``clk`` domain by a
-four-phase handshake through two-flop synchronizers, so a transfer takes
-about two ``pclk`` and three ``clk`` periods plus the synchronizer
-uncertainty. A read returns the value at the ``clk`` edge that executes it.
+four-phase handshake through two-flop synchronizers. At the nominal clocks a
+transfer has five to seven access cycles, the last with ``apb_ready`` high. A
+read returns the value at the ``clk`` edge that executes it.
 
 .. table:: Register map
 
@@ -290,13 +318,18 @@ uncertainty. A read returns the value at the ``clk`` edge that executes it.
    ======  ====================  ======  ===========  ==================================
 
 A channel counts only while ENABLE and its CHANNEL_ENABLE bit are both high;
-otherwise it passes in every valid cycle. Unused bits read 0. A write to a
+otherwise it passes in every valid cycle. Unused bits and PARITY_INJECT read
+0. A write to a
 read-only register is ignored. An access to an address outside the map
 completes with ``apb_slverr`` high, reads 0 and has no effect. The counters
 are 32 bits wide and wrap. CLEAR_COUNTERS clears RECORD_COUNT,
 PARITY_ERROR_COUNT and DROP_COUNT. When a W1C bit is set by hardware in the
 same cycle as software clears it, it stays set. When a counter is cleared in
-the same cycle as it counts, it reads 0 afterwards.
+the same cycle as it counts, it reads 0 afterwards. The packet buffer level
+in STATUS counts the beats that hold a place in the 256-beat buffer, the beat
+that the packetizer holds back included, so it reads 256 exactly while the
+packetizer takes no record. Up to five beats that have left the buffer for the
+stream output register and its four-entry skid buffer are not counted.
 
 Resets
 ------
@@ -341,8 +374,17 @@ Transfers that meet a reset:
   slave. The ``clk`` side may or may not execute it, and if it does, with the
   address, data and direction as issued, since those registers are not reset
   by ``presetn``.
-* A transfer whose setup cycle comes in the first ``pclk`` cycle after either
-  reset ends is accepted and completes normally once the handshake is ready.
+* A transfer whose setup cycle comes in the first ``pclk`` cycle after
+  ``presetn`` ends is accepted and completes normally once the handshake is
+  ready.
+* The ``pclk`` side sees the end of ``rst_n`` through its synchronizer at most
+  three ``pclk`` periods after ``rst_n`` rises, and until then completes
+  transfers with ``apb_slverr`` high as above. A transfer whose setup cycle
+  comes in the first ``pclk`` cycle after ``rst_n`` ends therefore either
+  completes with ``apb_slverr`` high, read data 0 and no effect, or is
+  accepted and completes normally, depending on the phase of the two clocks.
+  One whose setup cycle starts three ``pclk`` periods or more after ``rst_n``
+  rises completes normally.
 
 Where requests meet
 -------------------
@@ -403,6 +445,11 @@ It has no reset synchronizer and receives the synchronized ``clk`` reset.
    ``scan_in``               in    4      scan chain inputs
    ``scan_out``              out   4      scan chain outputs
    ========================  ====  =====  ======================================
+
+The configuration inputs are registered together with the compare inputs, so
+a ``cfg_flush`` or ``cfg_parity_inject`` pulse driven in cycle N, and a change
+of ``cfg_channel_enable`` in cycle N, apply to the compare inputs of cycle N.
+The compare inputs captured at the first edge after ``rst_n`` rises count.
 
 ``rec_valid`` with ``rec_data``, ``rec_channel`` and ``rec_epoch`` follow the
 same valid/ready rule as the stream. ``rec_epoch`` is the epoch of the key,
