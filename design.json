@@ -24,24 +24,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.299, "target_ns": 7.299},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.299,
+      "target_ns": 7.299
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cistus_flc_tb",
-    "files": ["tb/cistus_flc_tb.sv"],
+    "files": [
+      "tb/cistus_flc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=traffic +seed=1"]
+    "plusargs": [
+      "+test=traffic +seed=1",
+      "+test=virus",
+      "+test=stream_ready",
+      "+test=registers",
+      "+test=reset_clk",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=parity",
+      "+test=overflow",
+      "+test=flush_packet",
+      "+test=fixed_cases",
+      "+test=drain"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cistus_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "cistus_slice"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/cistus_flc/config.mk", "sdc": ["constraints/cistus_flc_func.sdc"]},
-  "goal": {"figure": "bench_records_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cistus_flc/config.mk",
+    "sdc": [
+      "constraints/cistus_flc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_records_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
