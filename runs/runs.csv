@@ -21,3 +21,9 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells
 020_slice_place,2026-12-25 07:14,detailed placement,0.029,0.000,-0.554,,,387844,48.8,24012
 021_slice_cts,2026-12-25 07:16,clock tree and repair,-0.017,-0.017,0.049,,,445927,56.1,25694
 022_route_probe,2026-12-25 07:31,detailed route,0.001,0.000,0.050,0,0,446974,56.2,25786
+023_top_synth,2026-12-25 07:51,synthesis,,,,,,222588,,10906
+024_top_floorplan,2026-12-25 07:52,floorplan,,,,,,229474,13.5,12080
+025_top_place_trial,2026-12-25 07:45,detailed placement,-1.250,-44.620,,,,271345,16.4,16594
+026_top_synth,2026-12-25 08:37,synthesis,,,,,,242157,,13276
+027_top_floorplan,2026-12-25 08:38,floorplan,,,,,,249823,15.1,14465
+028_top_place_trial,2026-12-25 08:33,detailed placement,-1.540,-54.700,,,,275763,16.6,16949

@@ -1,0 +1,110 @@
+# Macros and pins of the top level, after the core is made
+
+source $::env(CISTUS_ROOT)/flow/lib/floorplan.tcl
+
+lassign [cistus::core_box] core_llx core_lly core_urx core_ury
+lassign [cistus::die_box] die_llx die_lly die_urx die_ury
+set site_width 0.48
+set row_height 3.78
+
+# Slices
+# Four slices at R0 in one row above the south strip, in channel order from
+# west to east, so that slice s serves channels 8s to 8s+7.
+set slices [cistus::instances_of cistus_slice]
+if {[llength $slices] != 4} {
+  utl::error FLW 920 "the top needs 4 slices, found [llength $slices]"
+}
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [cistus::um [$slice_master getWidth]]
+set slice_height [cistus::um [$slice_master getHeight]]
+set slice_pitch [expr {$site_width * round(($slice_width + $::env(TOP_SLICE_GAP)) / $site_width)}]
+set row_width [expr {3 * $slice_pitch + $slice_width}]
+set slice_llx [expr {$site_width * round(($core_llx + $core_urx - $row_width) / 2.0 / $site_width)}]
+set slice_lly [expr {$row_height * round(($core_lly + $::env(TOP_SOUTH_STRIP)) / $row_height)}]
+if {$slice_llx < $core_llx || $slice_lly + $slice_height > $core_ury} {
+  utl::error FLW 921 "four slices of [format {%.2f x %.2f} $slice_width $slice_height] um do not fit in the core"
+}
+set index 0
+foreach slice $slices {
+  cistus::place_macro $slice [expr {$slice_llx + $index * $slice_pitch}] $slice_lly R0
+  incr index
+}
+
+# Packet buffer SRAMs
+# Side by side against the north edge of the core and centred on it, at R0
+# so that their pins face the packetizer below. The low word is the western one.
+set srams [cistus::instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
+set sram_low [lsearch -all -inline -glob [lmap sram $srams {$sram getName}] *sram_low*]
+set sram_high [lsearch -all -inline -glob [lmap sram $srams {$sram getName}] *sram_high*]
+if {[llength $srams] != 2 || [llength $sram_low] != 1 || [llength $sram_high] != 1} {
+  utl::error FLW 922 "the packet buffer needs one low and one high SRAM, found [llength $srams] SRAMs"
+}
+set block [ord::get_db_block]
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [cistus::um [$sram_master getWidth]]
+set sram_height [cistus::um [$sram_master getHeight]]
+set centre [expr {($core_llx + $core_urx) / 2.0}]
+set low_llx [expr {$site_width * round(($centre - $::env(TOP_SRAM_GAP) / 2.0 - $sram_width) / $site_width)}]
+set high_llx [expr {$site_width * round(($low_llx + $sram_width + $::env(TOP_SRAM_GAP)) / $site_width)}]
+set sram_lly [expr {$core_ury - $sram_height}]
+if {$sram_lly < $slice_lly + $slice_height + 12.0} {
+  utl::error FLW 924 "the buffer SRAMs at y [format %.2f $sram_lly] leave no band of rows above the slices"
+}
+cistus::place_macro [$block findInst $sram_low] $low_llx $sram_lly R0
+cistus::place_macro [$block findInst $sram_high] $high_llx $sram_lly R0
+
+# Compare inputs
+# Each pin stands on the south edge straight below the slice pin that it
+# feeds, on the same layer, so the wire crosses the south strip upright.
+set index 0
+foreach slice $slices {
+  foreach name {cmp_fail cmp_mask} {
+    for {set bit 0} {$bit < 8} {incr bit} {
+      set iterm [$slice findITerm "$name\[$bit\]"]
+      set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+      set x [cistus::um [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]]
+      place_pin -pin_name "$name\[[expr {8 * $index + $bit}]\]" -layer [[$shape getTechLayer] getName] \
+        -location [list $x $die_lly] -pin_size {0.2 0.8} -force_to_die_boundary
+    }
+  }
+  incr index
+}
+
+# Cycle inputs
+# South edge, in the channel between slices 1 and 2. Repeaters in the south
+# strip carry them east and west to every slice.
+lassign [cistus::inst_box [lindex $slices 1]] - - channel_low -
+lassign [cistus::inst_box [lindex $slices 2]] channel_high - - -
+cistus::place_pin_row [concat cycle_valid [cistus::bits cycle_count]] south $channel_low $channel_high {Metal2 Metal4}
+
+# Stream
+# North edge, in the gap between the buffer SRAMs
+set stream [concat stream_valid stream_ready [cistus::bits stream_data]]
+cistus::place_pin_row $stream north [expr {$low_llx + $sram_width}] $high_llx {Metal2 Metal4}
+
+# Clocks, resets, test and APB
+# West edge, beside the APB interface in the north band, clocks and resets
+# first and nearest the slices. Pins take every fourth Metal3 track.
+set west [concat clk rst_n pclk presetn test_mode scan_en apb_sel apb_enable apb_write \
+  [cistus::bits apb_addr] [cistus::bits apb_wdata] [cistus::bits apb_rdata] apb_ready apb_slverr \
+  [cistus::bits scan_in] [cistus::bits scan_out]]
+set west_pitch [expr {4 * 0.42}]
+set band_centre [expr {($slice_lly + $slice_height + $core_ury) / 2.0}]
+set west_low [expr {0.42 * round(($band_centre - $west_pitch * ([llength $west] - 1) / 2.0) / 0.42)}]
+set index 0
+foreach port $west {
+  place_pin -pin_name $port -layer Metal3 -location [list $die_llx [expr {$west_low + $index * $west_pitch}]] \
+    -pin_size {0.2 0.8} -force_to_die_boundary
+  incr index
+}
+
+# Every port has its place
+set loose {}
+foreach bterm [$block getBTerms] {
+  if {[[lindex [$bterm getBPins] 0] getPlacementStatus] ni {FIRM FIXED LOCKED PLACED}} {
+    lappend loose [$bterm getName]
+  }
+}
+if {[llength $loose]} {
+  utl::error FLW 923 "ports without a place: $loose"
+}

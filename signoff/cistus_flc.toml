@@ -1,0 +1,85 @@
+include = "signoff/cistus_flc.limits.toml"
+design = "design.json"
+patience = 3
+
+# Build folders of the two levels, and the stage of the top's database
+# (-D database=1_synth runs the crossings on the synthesized netlist)
+[vars]
+top = "build/cistus_flc/results/ihp-sg13g2/cistus_flc/base"
+slice = "build/cistus_slice/results/ihp-sg13g2/cistus_slice/base"
+database = "6_final"
+
+[files]
+synth = "$top/1_2_yosys.v"
+odb = "$top/$database.odb"
+gds = "$top/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The slice, hardened once and placed four times, by the views of its own flow
+[[macro]]
+name = "cistus_slice"
+lef = "$slice/cistus_slice.lef"
+gds = "$slice/6_final.gds"
+lib = { slow = "$slice/cistus_slice_slow.lib", typical = "$slice/cistus_slice_typ.lib", fast = "$slice/cistus_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cistus_flc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cistus_flc_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every register's reset straight from the port"
+
+# APB handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request"]
+reason = "four-phase request, held until the acknowledge returns, into a two-flop synchronizer in the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake_target.acknowledge"]
+reason = "four-phase acknowledge, held until the request falls, into a two-flop synchronizer in the pclk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_address", "u_apb_slave.request_write", "u_apb_slave.request_wdata"]
+reason = "address, direction and write data are loaded when a request starts and stay stable while it is high, and the clk side uses them only in the access that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake_target.response_data", "u_handshake_target.response_error"]
+reason = "read data and error are loaded with the access and stay stable while the acknowledge is high, and the pclk side takes them only when the synchronized acknowledge completes the transfer"
+
+# Reset indications between the domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_reset_sync.stages", "u_pclk_reset_sync.stages"]
+reason = "each domain's synchronized reset is sampled by a two-flop synchronizer in the other domain, so that either side knows when the other is in reset"
+
+[power]
+mode = "func"
+workload = "test=virus"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
