@@ -186,15 +186,20 @@ Top units
 Slice queues and top merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slice feeds a two-entry queue at the top. The queue drives ``rec_ready``
-from a register, high while it has a free place, and two entries let it do so
-at one record per cycle without a path from the top merge back into the
-slice.
+Each slice feeds a three-entry queue at the top. The queue drives
+``rec_ready`` from a register that is computed as if no record left the queue
+in that cycle, so the pop of the top merge never reaches ``rec_ready`` or the
+slice. The third entry holds the record that the slice may send in the cycle
+in which that register still reads ready, which keeps the rate at one record
+per cycle. With two entries the pop would reach ``rec_ready``, and that path
+runs from the merge at the centre of the north band to queues next to their
+slices, up to 2 mm away.
 
 The top merge is the same circuit as the slice merge over four inputs (six
 comparators), with ties to the lower slice and the same fallback to the
-lowest valid slice. It forms each key from ``rec_epoch`` and the record as the
-head queue does, so the top needs no epoch state of its own. The channel
+lowest valid slice. Each queue forms the key from ``rec_epoch`` and the record
+when the record enters, so the merge compares register outputs and the top
+needs no epoch state of its own. The channel
 number at the top is 8s plus ``rec_channel``.
 
 Packetizer
