@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Checks run at every landing; each step logs to build/ci/STEP.log
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+rm -f build/ci/*.status
+
+step() {
+  local name=$1
+  shift
+  ( "$@" >"build/ci/$name.log" 2>&1
+    echo $? >"build/ci/$name.status" ) &
+}
+
+# Function checks at both levels
+step slice_function signoff run signoff/cistus_slice.toml --only lock,design,bench,mutants --out build/ci/slice_function
+step top_function signoff run signoff/cistus_flc.toml --only lock,design,bench,mutants --out build/ci/top_function
+
+# Generated test cases match their generator
+step cases bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases && for f in build/ci/cases/*.hex; do cmp "$f" "tests/cases/$(basename "$f")" || exit 1; done && [ "$(ls build/ci/cases/*.hex | wc -l)" = "$(ls tests/cases/*.hex | wc -l)" ]'
+
+# Slice flow through placement, its floorplan check and the early sign-off run
+step slice_flow bash -c 'make slice-place && make check-floorplan && make check-floorplan-bad && make early-slice'
+
+# Top synthesis and its early sign-off run
+step top_flow bash -c 'make top-synth && make early-top'
+
+wait
+
+passed=0
+failed=0
+for status in build/ci/*.status; do
+  name=$(basename "$status" .status)
+  if [ "$(cat "$status")" = 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (build/ci/$name.log)"
+    tail -n 25 "build/ci/$name.log"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
