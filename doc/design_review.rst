@@ -160,9 +160,10 @@ name them.
        others, and the merge stops for good with records waiting.
      - high
      - When no input wins, both merges take the lowest valid input.
-     - slice bench ``test=merge_no_winner``. The top merge has the same
-       fallback but no top bench run reaches it yet, because that needs three
-       slices offering such keys in one cycle.
+     - slice bench ``test=merge_no_winner``, and top bench
+       ``test=traffic,seed=1``, whose last part offers keys a quarter of the
+       key space apart on four slices, or on the four pairs of one slice, in
+       one cycle and checks the order that the fallback gives
    * - S2
      - FLUSH closes the open runs in the encoders and reaches the packetizer
        in the same cycle. Closing the packet then leaves the flushed records,
