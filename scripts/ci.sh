@@ -13,14 +13,17 @@ step() {
 }
 
 # Function checks at both levels
-step slice_function signoff run signoff/cistus_slice.toml --only lock,design,bench,mutants --out build/ci/slice_function
-step top_function signoff run signoff/cistus_flc.toml --only lock,design,bench,mutants --out build/ci/top_function
+step slice_function signoff run signoff/cistus_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/slice_function
+step top_function signoff run signoff/cistus_flc.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 
 # Generated test cases match their generator
 step cases bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases && for f in build/ci/cases/*.hex; do cmp "$f" "tests/cases/$(basename "$f")" || exit 1; done && [ "$(ls build/ci/cases/*.hex | wc -l)" = "$(ls tests/cases/*.hex | wc -l)" ]'
 
-# Slice flow through placement, its floorplan check and the early sign-off run
-step slice_flow bash -c 'make slice-place && make check-floorplan && make check-floorplan-bad && make early-slice'
+# Four-state simulation of both levels, on good and on broken stimulus
+step xcheck bash -c 'make xcheck && make xcheck-bad'
+
+# Slice flow through placement, its floorplan, scan and early sign-off checks
+step slice_flow bash -c 'make slice-place && make check-floorplan && make check-floorplan-bad && make scan-check && make scan-check-bad && make early-slice'
 
 # Top synthesis and its early sign-off run
 step top_flow bash -c 'make top-synth && make early-top'
