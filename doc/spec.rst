@@ -378,8 +378,11 @@ vertical tracks a layer at the 0.48 um pitch of Metal2 and Metal4, so the
 north gap fills 97 of its 166 pin sites and its pins must use both layers.
 
 The core is 2 x 702.83 um + 40 um = 1,446 um wide. Its height comes from the
-cell area at the utilization target (see `Utilization and size`_), about
-660 um, which leaves a band of about 386 um between the SRAM rows.
+cell area at the utilization target (see `Utilization and size`_). The
+estimate gave about 660 um. The flow sizes the core for 445,000 um2 of cells
+after the clock tree and repair, (445,000 / 0.56 + 385,000) / 1,445.76 =
+816 um, so the core is 1,445.76 x 816.48 um and the die 1,453.44 x 824.04 um
+(runs 020 and 021). That leaves a band of about 543 um between the SRAM rows.
 
 Top
 ~~~
@@ -396,8 +399,10 @@ centre, the packetizer and packet buffer control below the buffer SRAMs, and
 the APB slave, register file and counters towards the west edge, where APB,
 clocks, resets and scan have their pins. The two buffer SRAMs sit side by
 side at the north edge, centred, at R0 with pins down and 40 um apart. The
-stream leaves through that gap to its pins on the north edge. The die is
-about 5.92 x 0.98 mm.
+stream leaves through that gap to its pins on the north edge. The die was
+estimated at about 5.92 x 0.98 mm with a slice 700 um high. With the slice of
+824.04 um it is 5,920.32 x 1,130.22 um (the 26.46 um strip, the slice and a
+272.16 um north band, with margins), run 027.
 
 Power grid
 ----------
@@ -584,18 +589,22 @@ The slice's target is 56%, set by die cost per channel and at the high end
 beside SRAMs that block the lower four metals. The slice core of about
 1,446 x 660 um is 954,000 um2, of which the four SRAMs take
 4 x 96,267 um2 = 385,000 um2. At 56% the remaining 569,000 um2 holds about
-320,000 um2 of cells. These figures are estimates and are replaced by the
-flow's figures once the slice is placed. Signoff's ``utilisation_pct`` counts
+320,000 um2 of cells. These figures are estimates. The placed slice holds
+387,844 um2 of cells at 48.8%, and 445,927 um2 at 56.1% after the clock tree
+and repair (runs 020 and 021), in the larger core given under `Slice`_. Signoff's ``utilisation_pct`` counts
 the macros as well and reads about (320,000 + 385,000) / 954,000 = 74% for
 the same slice, so the project's floorplan check measures the definition
 above.
 
 The estimates are about 17,000 placed instances a slice and 12,000 at the
 top, 80,000 in all, with 18 SRAMs of 702.83 x 136.97 um (96,267 um2). The head
-queues move the slice's count most. The slice's trial synthesis, recorded in
-runs/, gives the instance count at a depth of 4 against the estimate and
-decides whether the depth stands or the read request is unregistered to allow
-a depth of 3.
+queues move the slice's count most. Trial synthesis and placement of one RTL
+at both depths gave 24,012 placed instances at a depth of 3 and 26,039 at 4
+(runs 018 and 019, record 001), so ``HEAD_DEPTH`` is 3, the nearer of the two.
+Both counts are well above the estimate, because placement adds about 2,600
+buffers for the library's fanout limit of 8 and about 1,300 tie cells. The
+top's own logic synthesizes to 13,276 cells (run 026), so the design will
+have about 115,000 placed instances in all rather than 80,000.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
