@@ -35,8 +35,8 @@ set clk_outside [at_mean_arrival clk]
 set pclk_outside [at_mean_arrival pclk]
 set tester_budget 10.0
 
-# clk domain ports, scan chains 0 to 18 and the clk reset
-set clk_inputs [get_ports {rst_n cmp_fail* cmp_mask* cycle_valid cycle_count* stream_ready}]
+# clk domain ports and scan chains 0 to 18
+set clk_inputs [get_ports {cmp_fail* cmp_mask* cycle_valid cycle_count* stream_ready}]
 set clk_outputs [get_ports {stream_valid stream_data*}]
 for {set chain 0} {$chain < 19} {incr chain} {
   lappend clk_inputs [get_ports "scan_in\[$chain\]"]
@@ -47,8 +47,8 @@ set_input_delay {*}$clk_outside -min 0.0 $clk_inputs
 set_output_delay {*}$clk_outside -max $tester_budget $clk_outputs
 set_output_delay {*}$clk_outside -min 0.0 $clk_outputs
 
-# pclk domain ports, scan chain 19 and the APB reset
-set pclk_inputs [get_ports {presetn apb_sel apb_enable apb_write apb_addr* apb_wdata* scan_in[19]}]
+# pclk domain ports and scan chain 19
+set pclk_inputs [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata* scan_in[19]}]
 set pclk_outputs [get_ports {apb_rdata* apb_ready apb_slverr scan_out[19]}]
 set_input_delay {*}$pclk_outside -max $tester_budget $pclk_inputs
 set_input_delay {*}$pclk_outside -min 0.0 $pclk_inputs
@@ -66,3 +66,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # direction held by the handshake, bounded in the same way
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Asynchronous resets
+# With the synchronizers bypassed, rst_n also reaches the first stage of
+# the pclk side's synchronizer of the clk reset state, which no clk input
+# delay and 7 ns bound between the clocks can meet. Each raw reset is
+# therefore bounded on its own, as in operation, and not hold-checked.
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -27,3 +27,17 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells
 026_top_synth,2026-12-25 08:37,synthesis,,,,,,242157,,13276
 027_top_floorplan,2026-12-25 08:38,floorplan,,,,,,249823,15.1,14465
 028_top_place_trial,2026-12-25 08:33,detailed placement,-1.540,-54.700,,,,275763,16.6,16949
+029_top_place_fence,2026-12-25 08:59,detailed placement (failed),,,,,,,,
+030_top_place,2026-12-25 09:04,detailed placement,0.010,0.000,-0.630,,,308943,,15854
+031_top_cts,2026-12-25 09:22,clock tree and repair,-0.090,-0.240,0.050,,,375466,,17776
+032_top_grt_overflow,2026-12-25 09:26,global route (stopped),,,,overflow,,375466,,17776
+033_top_grt,2026-12-25 09:34,global route and repair,-0.023,,0.051,0,,,,
+034_top_route,2026-12-25 10:12,detailed route,,,,0,0,,,
+035_top_final,2026-12-25 10:16,GDS,,,,0,0,,,
+036_top_signoff,2026-12-25 10:16,sign-off (partial),-7.801,-31.230,-0.264,0,,389165,23.5,19169
+037_top_eco_trial,2026-12-25 10:20,ECO detailed route (stopped),,,,,525,,,
+038_slice_cts_trunk,2026-12-25 08:34,clock tree and repair,-0.002,-0.002,0.036,,,439401,55.2,25337
+039_slice_route,2026-12-25 08:56,GDS (sign-off -0.124 setup),-0.124,-0.526,-0.118,0,0,440805,55.4,25442
+040_slice_hold_margin,2026-12-25 09:30,clock tree and repair (stopped),0.163,0.000,0.200,,,483222,60.8,27999
+041_slice_final,2026-12-25 09:59,GDS (sign-off),-0.074,-0.150,0.007,0,0,445653,56.0,25747
+042_slice_eco,2026-12-25 10:23,ECO detailed route and GDS (sign-off),-0.067,-0.159,0.007,0,0,445883,56.1,25765

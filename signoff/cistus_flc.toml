@@ -32,11 +32,19 @@ sdc = ["constraints/cistus_flc_func.sdc"]
 name = "shift"
 sdc = ["constraints/cistus_flc_shift.sdc"]
 
+# Chains 0 to 15 run through the slices and are wired in the RTL. The flow
+# stitches the top's own chains 16 to 19 after global placement, so their
+# ports are rewired in the layout alone.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after global placement"
+reason = "the top's scan chains 16 to 19 are stitched by the flow after global placement, and scan_out[19:16] are tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, and the interface ignores apb_addr[1:0]"
 
 # Resets
 [[crossing]]
@@ -78,8 +86,15 @@ scheme = "synchroniser"
 from = ["u_clk_reset_sync.stages", "u_pclk_reset_sync.stages"]
 reason = "each domain's synchronized reset is sampled by a two-flop synchronizer in the other domain, so that either side knows when the other is in reset"
 
+# The supply comes down from the pad ring at three taps per rail on each of
+# the north and south edges, on the outermost TopMetal2 straps, at a sixth,
+# a half and five sixths of the die's width
 [power]
 mode = "func"
 workload = "test=virus"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+sources.VDD = [["TopMetal2", 986.7, 26.78], ["TopMetal2", 2960.2, 26.78], ["TopMetal2", 4933.6, 26.78],
+  ["TopMetal2", 986.7, 1119.38], ["TopMetal2", 2960.2, 1119.38], ["TopMetal2", 4933.6, 1119.38]]
+sources.VSS = [["TopMetal2", 986.7, 10.78], ["TopMetal2", 2960.2, 10.78], ["TopMetal2", 4933.6, 10.78],
+  ["TopMetal2", 986.7, 1103.38], ["TopMetal2", 2960.2, 1103.38], ["TopMetal2", 4933.6, 1103.38]]

@@ -1,10 +1,16 @@
 include = "signoff/cistus_slice.limits.toml"
 design = "designs/cistus_slice.json"
 
+# The routed slice is the flow's eco variant, the base flow's routed
+# database after the ECO of flow/cistus_slice/eco.tcl. The ECO itself takes
+# its parasitics from a run with -D stage=base.
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/cistus_slice/results/ihp-sg13g2/cistus_slice/base/1_2_yosys.v"
-odb = "build/cistus_slice/results/ihp-sg13g2/cistus_slice/base/6_final.odb"
-gds = "build/cistus_slice/results/ihp-sg13g2/cistus_slice/base/6_final.gds"
+odb = "build/cistus_slice/results/ihp-sg13g2/cistus_slice/$stage/6_final.odb"
+gds = "build/cistus_slice/results/ihp-sg13g2/cistus_slice/$stage/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -65,10 +65,27 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY ?= 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/placement.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/fence_release.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
 export TNS_END_PERCENT = 100
+# The detailed placer's improvement pass stops on the merge fence
+# (DPL-0400, unable to assign a cell to a segment), so only legalization
+# runs, and the fence is released ahead of it.
+export ENABLE_DPO = 0
 
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+
+# Finishing
+# Plain fill only: the kit's decap cells break M1.b beside some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -108,3 +108,104 @@ foreach bterm [$block getBTerms] {
 if {[llength $loose]} {
   utl::error FLW 923 "ports without a place: $loose"
 }
+
+# Scan flops
+# Every flop but those of the two reset synchronizers becomes its scan twin
+# here, ahead of the grid. The reset synchronizers stay plain flops, because
+# test_mode bypasses them and no chain may hold them.
+source $::env(CISTUS_ROOT)/flow/lib/scan.tcl
+cistus::scan_swap scan_en
+set plain_flop [[ord::get_db] findMaster sg13g2_dfrbpq_1]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match {u_*_reset_sync.stages*} $name] || [$inst findITerm SCD] eq "NULL"} continue
+  set connections {}
+  foreach name_pin {D CLK RESET_B Q} {
+    lappend connections $name_pin [[$inst findITerm $name_pin] getNet]
+  }
+  set location [$inst getLocation]
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $plain_flop $name]
+  foreach {name_pin net} $connections {
+    if {$net ne "NULL"} {
+      [$flop findITerm $name_pin] connect $net
+    }
+  }
+  utl::info FLW 925 "$name kept out of scan"
+}
+
+# Merge fence
+# The slice queues, the top merge and the logic between them form one loop
+# of about 3.2 ns, which misses the cycle once the placer spreads the queues
+# towards their slices. An exclusive fence at the centre of the north band
+# keeps them together, so that only the registered rec_* and rec_ready wires
+# cross the die. The fence takes the queue and merge cells by name and the
+# unnamed logic of their input cones, and is split into strips with free
+# channels between them, where the tree and repair buffers that join no
+# group can be legalized.
+proc cistus::is_register {master} {
+  return [regexp {^sg13g2_(s?dfr|dll|s?lgcp|sdf)} [$master getName]]
+}
+
+set members [dict create]
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {[string match {g_queue*} [$inst getName]] || [string match {u_top_merge*} [$inst getName]]} {
+    dict set members $inst 1
+    lappend frontier $inst
+  }
+}
+set named [dict size $members]
+for {set level 0} {$level < 16 && [llength $frontier]} {incr level} {
+  set next {}
+  foreach inst $frontier {
+    foreach pin [$inst getITerms] {
+      if {![$pin isInputSignal] || [$pin getSigType] ne "SIGNAL"} continue
+      if {[[$pin getMTerm] getName] in {SCD SCE CLK GATE RESET_B}} continue
+      set net [$pin getNet]
+      if {$net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[$master isBlock] || [cistus::is_register $master] || [string match *tie* [$master getName]]} continue
+        if {[dict exists $members $source]} continue
+        dict set members $source 1
+        lappend next $source
+      }
+    }
+  }
+  set frontier $next
+}
+set fenced_area 0.0
+dict for {inst -} $members {
+  set master [$inst getMaster]
+  set fenced_area [expr {$fenced_area + [cistus::um [$master getWidth]] * [cistus::um [$master getHeight]]}]
+}
+
+# Strips of fence_strip um with fence_channel um between them, filled to
+# fence_density, centred under the buffer SRAMs across the whole band
+set fence_strip 96.0
+set fence_channel 19.2
+set fence_density 0.6
+set band_low [expr {$core_lly + $row_height * ceil(($slice_lly + $slice_height + 6.0 - $core_lly) / $row_height)}]
+set band_high [expr {$core_lly + $row_height * floor(($sram_lly - 6.0 - $core_lly) / $row_height)}]
+set strip_count [expr {int(ceil($fenced_area / $fence_density / ($band_high - $band_low) / $fence_strip))}]
+set fence_width [expr {$strip_count * $fence_strip + ($strip_count - 1) * $fence_channel}]
+set fence_low [expr {$site_width * round(($centre - $fence_width / 2.0) / $site_width)}]
+set dbu [cistus::dbu]
+set region [odb::dbRegion_create $block merge_fence]
+$region setRegionType EXCLUSIVE
+for {set strip 0} {$strip < $strip_count} {incr strip} {
+  set low [expr {$fence_low + $strip * ($fence_strip + $fence_channel)}]
+  odb::dbBox_create $region [expr {round($low * $dbu)}] [expr {round($band_low * $dbu)}] \
+    [expr {round(($low + $fence_strip) * $dbu)}] [expr {round($band_high * $dbu)}]
+}
+set group [odb::dbGroup_create $region merge_fence]
+dict for {inst -} $members {
+  $group addInst $inst
+}
+utl::info FLW 926 "merge fence: $named named and [expr {[dict size $members] - $named}] cone cells,\
+  [format %.0f $fenced_area] um2 in $strip_count strips from x [format %.2f $fence_low] to\
+  [format %.2f [expr {$fence_low + $fence_width}]], y [format %.2f $band_low] to [format %.2f $band_high]"

@@ -4,3 +4,16 @@
 # paths get hold repair in the same runs.
 set cistus_scan_free 1
 source $::env(CISTUS_CONSTRAINTS)/cistus_flc_func.sdc
+
+# The tester changes scan_en only between shift and capture, a whole 40 ns
+# shift period ahead of the next edge, so its 3,000 loads across the die
+# are given five functional cycles of setup. Their hold check stays at the
+# same edge.
+set_multicycle_path -setup 5 -from [get_ports scan_en]
+set_multicycle_path -hold 4 -from [get_ports scan_en]
+
+# The pclk registers' scan enable falls under the 7 ns bound between the
+# clocks, which counts from the clk input delay. In operation scan_en is
+# held low and in shift it is steady for the whole shift, so the flow leaves
+# that setup path out and keeps its hold check.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]

@@ -70,10 +70,19 @@ export TNS_END_PERCENT = 100
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(SLICE_FLOW)/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW)/clock.tcl
+# Sign-off's extraction (maximum RC at slow) read the routed slice 0.12 ns
+# worse in setup on the merge loop than the flow's estimates had, so setup
+# repair aims that far above zero. The SRAM pins' extra hold margin is in
+# the flow's SDC.
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/route.tcl
+
+# Finishing
+# Plain fill only: the kit's decap cells break M1.b beside some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

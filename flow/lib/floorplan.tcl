@@ -134,3 +134,36 @@ proc cistus::bits {port} {
   }
   return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
 }
+
+# Routing obstructions over the margins that the abstract of each instance
+# of master leaves open beside its Metal2 obstruction, on the given layers.
+# A hardened block's abstract may block only its core.
+proc cistus::block_macro_margins {master layers} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set count 0
+  foreach inst [cistus::instances_of $master] {
+    set covered_low ""
+    set covered_high ""
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      if {[[$obstruction getTechLayer] getName] ne "Metal2"} continue
+      set covered_low [expr {$covered_low eq "" ? [$obstruction xMin] : min($covered_low, [$obstruction xMin])}]
+      set covered_high [expr {$covered_high eq "" ? [$obstruction xMax] : max($covered_high, [$obstruction xMax])}]
+    }
+    if {$covered_low eq ""} continue
+    set box [$inst getBBox]
+    set origin [lindex [$inst getLocation] 0]
+    foreach layer $layers {
+      if {$origin + $covered_low > [$box xMin]} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [expr {$origin + $covered_low}] [$box yMax]
+        incr count
+      }
+      if {$origin + $covered_high < [$box xMax]} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$origin + $covered_high}] [$box yMin] [$box xMax] [$box yMax]
+        incr count
+      }
+    }
+  }
+  utl::info FLW 905 "$count routing obstructions over the margins of $master"
+  return $count
+}

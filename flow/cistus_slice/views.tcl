@@ -1,0 +1,33 @@
+# Views of the routed slice for the top: one timing corner a session
+
+# A session with several corners loaded gives the fast view the slow
+# corner's clock-to-output, which hides hold misses at the top, so make
+# runs this once for each corner.
+#   VIEW_CORNER  slow, typ or fast
+#   VIEW_LIBS    Liberty files of that corner
+#   VIEW_SPEF    parasitics of that corner
+#   VIEW_ODB     routed database
+#   VIEW_DIR     output folder; the lef and netlist are written with the typ view
+
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_ODB)
+read_spef $::env(VIEW_SPEF)
+read_sdc $::env(CISTUS_ROOT)/constraints/cistus_slice_views.sdc
+
+# The top's tree starts at the slice's clock pin, so the view carries the
+# slice's own insertion and no source latency.
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(VIEW_CORNER)
+set name [[ord::get_db_block] getName]
+write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
+
+# Clock insertion as the view gives it, for the notes to the top
+report_clock_latency -include_internal_latency
+
+if {$corner eq "typ"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $::env(VIEW_DIR)/$name.v
+}

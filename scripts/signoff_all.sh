@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Full build and sign-off of both levels; every step runs, and the script fails if any step failed
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_all
+rm -f build/signoff_all/*.status
+
+slice=build/cistus_slice/results/ihp-sg13g2/cistus_slice/base
+top=build/cistus_flc/results/ihp-sg13g2/cistus_flc/base
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  "$@" >"build/signoff_all/$name.log" 2>&1
+  local status=$?
+  echo "$status" >"build/signoff_all/$name.status"
+  [ "$status" = 0 ] && echo "   pass" || echo "   FAIL (build/signoff_all/$name.log)"
+  return "$status"
+}
+
+# Slice to GDS, its views and its sign-off
+step slice_build make slice-final slice-views
+step slice_signoff make slice-signoff
+
+# Top to GDS with the slice's views, and its sign-off
+step top_build make top-final
+step top_signoff make top-signoff
+
+# The project's own checks
+step xcheck make xcheck
+step scan_slice make scan-check SCAN_NETLIST=$slice/6_final.odb
+step scan_top make scan-check-top
+step clock_slice make clock-report LEVEL=cistus_slice DB=$slice/6_final.odb
+step clock_top make clock-report LEVEL=cistus_flc DB=$top/6_final.odb
+step clock_slew make clock-slew
+step flat_timing make flat-timing
+step layout_slice make check-layout LEVEL=cistus_slice DB=$slice/6_final.odb
+step layout_top make check-layout LEVEL=cistus_flc DB=$top/6_final.odb
+
+passed=0
+failed=0
+for status in build/signoff_all/*.status; do
+  if [ "$(cat "$status")" = 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
