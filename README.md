@@ -12,38 +12,47 @@ two SRAMs for the packet buffer).
 
 ![Placed slice: four SRAMs at the corners, pins in the two 40 um gaps](doc/images/cistus_slice_place.png)
 
-The slice after placement (run 020). The design is **not signed off**: the
-trial netlist is placed, and routing, GDS and the sign-off runs are open.
+The slice after placement (run 020). Both levels are routed to GDS, but the
+design is **not signed off**: the slice's full sign-off run fails on two
+items and the top's on several, all listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit `ed29a42` (a clean checkout through `.ci/run`) where
-the run is a bench run or CI, and from the named run in `runs/` otherwise.
+Bench and CI figures come from commit `34718c3` through `.ci/run` on a clean
+checkout. Layout figures come from the named run in `runs/`, made with the
+RTL and flow of that commit (the top's run used slice views written from the
+slice's routed database of run 039).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Record latency, slice, one channel | at most 10 cycles | 7 cycles | slice bench `test=latency` |
 | Throughput over the virus burst's drain | 1000 records per 1,000 cycles | 1000 | top bench `test=virus` |
 | Lossless 256-cycle alternating burst | no loss, in and opposite phase, any wrap | no loss | slice bench `test=burst_in_phase`, `test=burst_opposite`; top bench `test=virus` |
-| Placed setup, slice, slow corner, scan, OCV 5%, 220 ps | WNS no worse than -0.365 ns | +0.03 ns, TNS 0 | CI `make slice-place`; runs 020 |
-| Setup after the clock tree, slice | 0 | -0.017 ns | run 021 |
-| Placed setup, top (trial, no repair) | 0 | -1.54 ns | run 028 (open) |
-| Slice utilization (cells over core outside SRAMs) | 56% | 48.8% placed, 56.1% after tree and repair | runs 020, 021 |
-| Placed instances per slice (HEAD_DEPTH 3) | about 17,000 | 24,012 (26,039 at depth 4) | runs 018, 019 |
-| Top's own cells at synthesis | about 12,000 | 13,276 | run 026 |
-| SRAMs | 18 | 18 (4 per slice, 2 at the top) | `make check-layout` |
-| Slice clock insertion, slow | 2.7 ns within 0.1 ns | 1.60 ns (open) | `make clock-report` on run 021's database |
-| Slice skew | at most 0.6 ns (aim 0.4) | 0.26 ns | same |
-| Mutants, slice and top | 26 of 30 and 14 of 20 | pass at both levels | CI `signoff --only mutants` |
-| Line and branch coverage | 90% | slice 100%, top 99.6% and 99.5% | `signoff --only coverage` |
-| Static IR drop per level at virus power | 0.8% | not run | open |
-| Flat skew, insertion from the top pin | 0.8 ns, 5.1 ns | not run | open |
+| Mutants, slice and top | 26 of 30 and 14 of 20 | pass at both levels | CI |
+| Line and branch coverage | 90% | slice 100%, top 99.6% and 99.5% | CI |
+| Placed setup, slice, slow, scan, OCV 5%, 220 ps | WNS no worse than -0.365 ns | +0.03 ns | CI `make slice-place`, run 020 |
+| Setup, slice, sign-off at slow | 0 | **-0.067 ns** (4 endpoints at one SRAM's read address) | run 042 |
+| Hold, slice, sign-off at fast | 0 | +0.048 ns | run 042 |
+| Slice clock insertion at slow | 2.7 ns within 0.1 ns | 2.66 ns | run 042 |
+| Slice skew | at most 0.6 ns (aim 0.4) | 0.28 ns, SRAM clocks 0.50 ns early | run 042 |
+| Slice static IR drop at virus power | 0.8% | 0.066% (0.79 mV), 59.4 mW | run 042 |
+| Slice DRC, LVS, routing, antennas | clean | clean | run 042 |
+| Slice utilization (cells over core outside SRAMs) | 56% | 56.1% | run 042 |
+| Placed setup, top, slow | 0 | +0.01 ns with the merge fence (-1.54 ns without) | runs 030, 028 |
+| Setup, top, sign-off at slow | 0 | **-7.80 ns** (four nets routed through the slices' edge margins) | run 036 |
+| Hold, top, sign-off | 0 | **-0.26 ns** at slow, -0.07 ns at fast (buffer SRAM inputs) | run 036 |
+| Top clock: slice pins, own registers, flat skew | 2.4 ns, 5.1 ns, 0.8 ns | **1.98 ns, 4.66 ns, 0.99 ns** | run 036 |
+| TopMetal2 lines over 5 um wide, side by side over 50 um | 5 um apart | 6.0 um | `make check-layout`, run 036 |
+| Channels between slices | 20 um, 30 at most | 20.16 um | same |
+| Top static IR drop at virus power | 0.8% | not reached (gate simulation stops first) | run 036 |
+| Placed instances | about 17,000 a slice, 80,000 in all | 25,765 a slice, 120,937 in all | runs 042, 036 |
+| SRAMs | 18 | 18 | `make check-layout` |
 
-The slice core is 1445.76 x 816.48 um (die 1453.44 x 824.04 um) and the top
-die drafted around it is 5920.32 x 1130.22 um. Both instance counts are above
-the estimates: placement adds about 2,600 buffers for the library's fanout
-limit of 8 and about 1,300 tie cells, so the design will have about 115,000
-placed instances in all rather than 80,000 (`runs/001_head_depth.rst`).
+The slice is 1453.44 x 824.04 um and the top 5920.32 x 1130.22 um. Both
+instance counts are above the estimates: placement adds about 2,600 buffers a
+slice for the library's fanout limit of 8 and about 1,300 tie cells
+(`runs/001_head_depth.rst`), and the top's own logic is 13,276 cells at
+synthesis.
 
 ## Status
 
@@ -54,22 +63,24 @@ Closed:
 - RTL of every unit at full size; `HEAD_DEPTH` is 3, nearest the estimate, with
   a three-edge refill loop so that one backlogged channel drains at one record
   per cycle.
-- Slice and top testbenches, all runs passing, with mutants in CI.
-- Constraints of both levels in both modes; the slice flow through placement
-  at 7.299 ns with scan and clock gates; the top's full-size synthesis with the
-  slice as a black box and its floorplan draft; the early sign-off run of both
-  levels.
+- Slice and top testbenches, all runs passing, with coverage and mutants in CI.
+- Constraints of both levels in both modes, and the slice flow through
+  placement at 7.299 ns in CI with its floorplan, scan and early sign-off
+  checks.
+- The slice's clock tree to the plan, its routing, GDS, DRC, LVS and IR drop.
+- The project's own checks (four-state simulation, scan shift, clock report,
+  flat timing, layout), each shown failing on a broken input.
 
-Open:
-- The slice's clock tree reaches 1.60 ns of insertion against 2.7 ns, and the
-  SRAM clock pins are not yet clocked early, so 522 hold buffers sit on SRAM
-  inputs.
-- The top merge loop misses placed setup by up to 1.54 ns because the placer
-  keeps each slice queue beside its slice; the queues and merge must be held
-  together at the centre of the north band.
-- Routing, GDS, hand-off views and the full `signoff run` at both levels, IR
-  drop, flat timing, DRC and LVS have not been run.
-- Coverage is not yet a CI check; it follows RTL freeze.
+Open (each in `signoff/pending` with its figure):
+- Slice: setup -0.067 ns at one SRAM's read address and 67.9 fF on one SRAM
+  output against 64 fF. The hand-off views predate the last ECO.
+- Top: four nets routed through the slices' 3.84 um edge margins (the margins
+  are now blocked, not yet rebuilt), hold at the buffer SRAMs, clock insertion
+  tuned on estimated wires, and scan outputs of chains 16 to 19 live in
+  operation, which stops gate simulation and so power and IR drop.
+- Flat timing across the levels has not been run on final netlists.
+- RTL freeze is not declared: the remaining misses are in the flow, and the
+  freeze follows the next clean run of both levels.
 
 ## Tools
 
@@ -87,10 +98,15 @@ needs. It runs, side by side:
 - the fixed cases against their generator,
 - `make slice-place`, `make check-floorplan`, `make check-floorplan-bad` and
   `make early-slice`,
-- `make top-synth` and `make early-top`.
+- `make top-synth` and `make early-top`,
+- `make xcheck` and `make xcheck-bad`, and the slice's scan shift check.
+
+`make signoff` rebuilds both levels to GDS, runs `signoff` on each and then
+the project's own checks; it takes hours and runs outside CI.
 
 Other targets: `make slice-synth`, `slice-floorplan`, `slice-cts`,
-`slice-route`, `slice-final`, `top-floorplan`, and the project's own checks
+`slice-route`, `slice-final`, `slice-views`, `top-floorplan`, `top-final`, and
+the project's own checks
 `make xcheck`, `scan-check`, `clock-report`, `flat-timing` and `check-layout`,
 each with a `-bad` target that shows it failing on a broken input. Builds go to
 `build/`, which is not committed.
