@@ -114,8 +114,9 @@ of one clock only, so there are no lockup latches.
    19           the top's ``pclk`` registers
    ===========  ==============================================
 
-The registers of the two reset synchronizers are the only ones left off the
-chains. The SRAMs are not tested through scan, and their BIST ports are tied
+Each ``scan_out`` leaves through an AND with ``scan_en``, so that all twenty
+stay low in operation. The registers of the two reset synchronizers are the
+only ones left off the chains. The SRAMs are not tested through scan, and their BIST ports are tied
 off inside the block.
 
 Power

@@ -222,7 +222,7 @@ Compare inputs and ``cycle_valid`` and ``cycle_count`` are registered at the
 slice inputs on every edge. ``test_mode`` and ``scan_en`` must be low in
 operation. Scan chains 0 to 15 belong to the slices (slice s chain j is chain
 4s+j), 16 to 18 to the top's ``clk`` registers and 19 to its ``pclk``
-registers.
+registers. Every ``scan_out`` is low while ``scan_en`` is low.
 
 Stream
 ~~~~~~

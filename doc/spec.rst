@@ -345,11 +345,17 @@ A chain never mixes clocks, so no lockup latches are needed. The slice has
 four chains and the top twenty, with chains 0 to 15 made of the slices'
 chains. Chains 16 to 18 hold the top's ``clk`` registers and chain 19 its
 ``pclk`` registers. The RTL declares the scan ports with the outputs tied low,
-and the flow stitches the chains after global placement.
+and the flow stitches the chains after global placement. At the top the flow
+also puts an AND with ``scan_en`` on every ``scan_out``, so that the ports stay
+low in operation as the RTL has them.
 
 Register groups with a common enable are clock-gated by ``cistus_clock_gate``
 around ``sg13g2_slgcp_1``, whose test enable is ``scan_en``, so every gate is
-open during shift. ``cistus_sram_2p`` turns both SRAM ports off while
+open during shift. At the top the flow splits every gate that drives more
+than 16 registers into gates of 16 placed beside their registers. A single
+gate over the 70 stream output registers got a subtree of nine levels, and its
+own clock then came 2 ns before theirs, which left the enable from
+``stream_ready`` too little time (run 046). ``cistus_sram_2p`` turns both SRAM ports off while
 ``scan_en`` is high, so shifting never writes an array or moves read data.
 
 Levels and floorplan
@@ -517,14 +523,19 @@ remaining 0.25 to 0.43 ns at slow, plus the 50 ps hold uncertainty. SRAM
 clock pins are not registers, so this offset lies outside the insertion and
 skew figures and is listed here instead.
 
+In the slice the lead is about 0.25 ns. The read address follows the merge's
+pop in the same cycle, and with the SRAMs 0.5 ns ahead it missed setup by
+0.07 ns while the read-out path kept 1.2 ns (run 042). Delay cells then make
+up the hold at the SRAM inputs.
+
 .. table:: SRAM clock pins clocked early
 
    =====  ============================================  ==================
    Level  Instances                                     Pins, early by
    =====  ============================================  ==================
    slice  ``u_pair0.u_sram`` to ``u_pair3.u_sram``      ``A_CLK``,
-                                                        ``B_CLK``, up to
-                                                        0.6 ns
+                                                        ``B_CLK``, about
+                                                        0.25 ns
    top    ``u_packet_buffer.u_sram_low``,               ``A_CLK``,
           ``u_packet_buffer.u_sram_high``               ``B_CLK``, up to
                                                         0.6 ns

@@ -41,3 +41,6 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells
 040_slice_hold_margin,2026-12-25 09:30,clock tree and repair (stopped),0.163,0.000,0.200,,,483222,60.8,27999
 041_slice_final,2026-12-25 09:59,GDS (sign-off),-0.074,-0.150,0.007,0,0,445653,56.0,25747
 042_slice_eco,2026-12-25 10:23,ECO detailed route and GDS (sign-off),-0.067,-0.159,0.007,0,0,445883,56.1,25765
+044_top_trial_leaves,2026-12-25 11:30,clock tree and repair (trial),-1.030,,,,,,,
+045_top_trial_gate_groups,2026-12-25 11:37,clock tree and repair (trial),-0.760,-0.760,0.040,,,,,
+046_top_trial_split_gates,2026-12-25 11:55,clock tree and repair (trial),0.010,0.000,0.050,,,,,

@@ -6,8 +6,9 @@ CHECKS_RESULTS = build/cistus_slice/results/ihp-sg13g2/cistus_slice/base
 # Each netlist is a database (.odb) or a Verilog netlist (.v), placed or
 # routed, e.g. make scan-check SCAN_NETLIST=$(CHECKS_RESULTS)/6_final.odb
 SCAN_NETLIST ?= $(CHECKS_RESULTS)/3_place.odb
-SCAN_TOP_NETLIST ?= build/cistus_flc/results/ihp-sg13g2/cistus_flc/base/6_final.odb
-SCAN_TOP_SLICE_NETLIST ?= $(CHECKS_RESULTS)/6_final.odb
+# The final databases are the eco variants of both flows
+SCAN_TOP_NETLIST ?= build/cistus_flc/results/ihp-sg13g2/cistus_flc/eco/6_final.odb
+SCAN_TOP_SLICE_NETLIST ?= build/cistus_slice/results/ihp-sg13g2/cistus_slice/eco/6_final.odb
 
 .PHONY: xcheck xcheck-bad scan-check scan-check-bad scan-check-top scan-check-top-bad
 

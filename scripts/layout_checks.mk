@@ -6,8 +6,10 @@ PHYSICAL_OPENROAD = openroad -no_splash -threads $(PHYSICAL_THREADS) -exit
 PHYSICAL_STA = sta -no_splash -threads $(PHYSICAL_THREADS) -exit
 PHYSICAL_SLICE_RESULTS = $(CURDIR)/build/cistus_slice/results/ihp-sg13g2/cistus_slice/base
 PHYSICAL_TOP_RESULTS = $(CURDIR)/build/cistus_flc/results/ihp-sg13g2/cistus_flc/base
-PHYSICAL_RESULTS_cistus_slice = $(PHYSICAL_SLICE_RESULTS)
-PHYSICAL_RESULTS_cistus_flc = $(PHYSICAL_TOP_RESULTS)
+# The final databases are the eco variants of both flows
+PHYSICAL_RESULTS_cistus_slice = $(CURDIR)/build/cistus_slice/results/ihp-sg13g2/cistus_slice/eco
+PHYSICAL_RESULTS_cistus_flc = $(CURDIR)/build/cistus_flc/results/ihp-sg13g2/cistus_flc/eco
+PHYSICAL_SLICE_VIEWS = $(CURDIR)/build/cistus_slice/views
 PHYSICAL_SIGNOFF = $(CURDIR)/build/signoff
 
 # Liberty by corner
@@ -29,7 +31,7 @@ SPEF ?= $(if $(filter $(PHYSICAL_RESULTS_$(LEVEL))/6_final.odb,$(DB)),$(wildcard
 # slice's insertion from the figures of the slice's last report.
 CLOCK_SDC ?= constraints/$(LEVEL)_func.sdc
 CLOCK_SLICE_FIGURES = $(PHYSICAL_WORK)/clock_cistus_slice.txt
-CLOCK_VIEWS_cistus_flc = $(PHYSICAL_SLICE_RESULTS)/cistus_slice_$(1).lib
+CLOCK_VIEWS_cistus_flc = $(PHYSICAL_SLICE_VIEWS)/cistus_slice_$(1).lib
 CLOCK_WORK = $(PHYSICAL_WORK)/clock
 
 # One report: database, SPEF, SDC, figures file, corner, mode
@@ -142,7 +144,7 @@ flat-timing-bad: flat-dry-inputs
 	@echo "flat_timing refused the missing, estimated and incomplete SPEF, as it must"
 
 # Utilization, counts, pins, channels and TopMetal2 spacing
-LAYOUT_SLICE_DB ?= $(PHYSICAL_SLICE_RESULTS)/6_final.odb
+LAYOUT_SLICE_DB ?= $(PHYSICAL_RESULTS_cistus_slice)/6_final.odb
 LAYOUT_CHECK = LAYOUT_SLICE_DB=$(LAYOUT_SLICE_DB) $(PHYSICAL_OPENROAD) scripts/check_layout.tcl
 
 .PHONY: check-layout check-layout-bad

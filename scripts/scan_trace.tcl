@@ -67,8 +67,13 @@ proc scan_trace::loads {net invert} {
         }
         continue
       }
-      # A lockup latch passes the chain on from its D pin without a stage
+      # A lockup latch passes the chain on from its D pin without a stage,
+      # and the top's gate that holds a scan output low in operation
+      # (scan_out_gate_N, an AND with scan_en) from its A pin
       set kind [cell_kind $master]
+      if {[string match scan_out_gate_* [$inst getName]] && [string match *_and2_* [$master getName]]} {
+        set kind [expr {$pin eq "A" ? "buffer" : "other"}]
+      }
       if {$kind eq "other" || ($kind eq "latch" && $pin ne "D")} {
         continue
       }

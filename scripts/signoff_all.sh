@@ -5,8 +5,8 @@ cd "$(dirname "$0")/.."
 mkdir -p build/signoff_all
 rm -f build/signoff_all/*.status
 
-slice=build/cistus_slice/results/ihp-sg13g2/cistus_slice/base
-top=build/cistus_flc/results/ihp-sg13g2/cistus_flc/base
+slice=build/cistus_slice/results/ihp-sg13g2/cistus_slice/eco
+top=build/cistus_flc/results/ihp-sg13g2/cistus_flc/eco
 
 step() {
   local name=$1

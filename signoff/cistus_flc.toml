@@ -2,22 +2,27 @@ include = "signoff/cistus_flc.limits.toml"
 design = "design.json"
 patience = 3
 
-# Build folders of the two levels, and the stage of the top's database
-# (-D database=1_synth runs the crossings on the synthesized netlist)
+# Build folders: the top's flow, its stage (eco, the routed database after
+# flow/cistus_flc/eco.tcl; the ECO itself takes its parasitics from a run
+# with -D stage=base) and the slice's hand-off views from make slice-views.
+# -D stage=base -D database=1_synth runs the crossings on the synthesized netlist.
 [vars]
-top = "build/cistus_flc/results/ihp-sg13g2/cistus_flc/base"
-slice = "build/cistus_slice/results/ihp-sg13g2/cistus_slice/base"
+top = "build/cistus_flc/results/ihp-sg13g2/cistus_flc"
+stage = "eco"
+slice = "build/cistus_slice/views"
 database = "6_final"
 
 [files]
-synth = "$top/1_2_yosys.v"
-odb = "$top/$database.odb"
-gds = "$top/6_final.gds"
+synth = "$top/base/1_2_yosys.v"
+odb = "$top/$stage/$database.odb"
+gds = "$top/$stage/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# The slice, hardened once and placed four times, by the views of its own flow
+# The slice, hardened once and placed four times, by the views of its own
+# flow: abstract, Liberty of each corner (each written in a session of its
+# own) and GDS
 [[macro]]
 name = "cistus_slice"
 lef = "$slice/cistus_slice.lef"
@@ -39,7 +44,7 @@ sdc = ["constraints/cistus_flc_shift.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan chains 16 to 19 are stitched by the flow after global placement, and scan_out[19:16] are tied low in the RTL"
+reason = "the top's scan chains 16 to 19 are stitched by the flow after global placement, and scan_out[19:16] are tied low in the RTL; the flow puts an AND with scan_en on every scan_out port, so that all twenty stay low in operation as the RTL has them"
 
 [[allow]]
 what = "unread_input"

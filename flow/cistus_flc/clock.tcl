@@ -100,6 +100,12 @@ foreach pin $roots {
   $pin connect $trunk
 }
 estimate_parasitics -placement
+
+# The tree builder left the registers behind the clock gates up to 0.85 ns
+# after the free ones (run 035, estimated wires), and the flat skew limit
+# is 0.8 ns with the slices' 0.3 ns inside it, so the early leaves are
+# delayed to within 0.45 ns of the latest before the trunk is tuned.
+cistus::delay_early_leaves $register_pins [expr {0.45 * $derate}] clk_leaf_delay
 cistus::tune_branch [[$block findInst clk_trunk_0] findITerm A] $sample $register_goal 0.05 [expr {$trunk_x + 60.0}] $port_y clk_trunk_delay
 
 # SRAM branch

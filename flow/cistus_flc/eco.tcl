@@ -1,102 +1,149 @@
-# ECO on the routed top: delay for the earliest clock leaves, then an incremental route
-#   ECO_DB       routed database (6_final.odb or 5_route.odb)
-#   ECO_OUT      database to write
-#   ECO_LIBS     Liberty files of the slow corner, slice views included
+# Clock, timing and load ECO on the routed top, with sign-off's parasitics
+#   ECO_ODB     routed database (6_final.odb of the base flow)
+#   ECO_SPEF    folder with sign-off's slow_1p08V_125C.spef and fast_1p32V_m40C.spef
+#   ECO_OUT     database to write (6_1_fill.odb of the eco variant)
+#   ECO_SLICE_LIBS  the slice's Liberty views, slow and fast
+# The flow tunes the clock branches on estimated wires, which read the long
+# branches' repeated Metal5 wires slower than extraction does (run 036:
+# slice pins 1.98 ns against 2.4, registers 4.66 against 5.1). Here the
+# branch heads beside the clk pin get the delay that extraction asks for,
+# the early leaves are brought up to the latest, and the few timing and
+# load misses left are repaired, all on the routed database.
 
+source $::env(CISTUS_ROOT)/flow/lib/place.tcl
 source $::env(CISTUS_ROOT)/flow/lib/clock.tcl
-source $::env(CISTUS_ROOT)/flow/lib/floorplan.tcl
 
-foreach lib $::env(ECO_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(ECO_DB)
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(CISTUS_ROOT)/flow/cistus_flc/flow.sdc
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
-# Early clock leaves
-# The flat skew counts the top's registers and the slices' together. The
-# slices' registers lie in the middle of the top's spread, so the top's
-# earliest registers set it. Every leaf whose registers arrive more than
-# spread ns before the latest register gets delay cells ahead of its buffer.
-set spread [expr {[info exists ::env(ECO_SPREAD)] ? $::env(ECO_SPREAD) : 0.7}]
-set derate 1.05
-set leaves [dict create]
-set latest 0.0
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-  if {"clk" ni $clocks} continue
-  set cell [get_cells -of_objects $pin]
-  if {[get_property $cell ref_name] in {cistus_slice RM_IHPSG13_2P_256x32_c2_bm_bist}} continue
-  set late [get_property $pin arrival_max_rise]
-  set latest [expr {max($latest, $late)}]
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  dict lappend leaves [get_full_name [get_cells -of_objects $driver]] [list $pin $late]
-}
-set goal [expr {$latest - $spread * $derate}]
-set changed {}
-set index 0
-dict for {leaf members} $leaves {
-  set sum 0.0
-  foreach member $members {
-    set sum [expr {$sum + [lindex $member 1]}]
-  }
-  if {$sum / [llength $members] >= $goal} continue
-  set inst [$block findInst $leaf]
-  set head [$inst findITerm A]
-  if {$head eq "NULL"} continue
-  lassign [cistus::center $inst] x y
-  cistus::tune_branch $head [lmap member $members {lindex $member 0}] [expr {$goal + 0.05 * $derate}] \
-    [expr {0.05 * $derate}] [cistus::um $x] [cistus::um $y] eco_clock_delay_$index
-  lappend changed $inst
-  incr index
-}
-utl::info FLW 980 [format "%d early clock leaves delayed, latest register %.3f ns late, goal %.3f ns" \
-  [llength $changed] $latest $goal]
-
-# Legalize the new cells with everything else held in place
-remove_fillers
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-
-# The slice margins are blocked as the floorplan now blocks them, so that
-# the detailed router takes the wires that ran through them out again.
-cistus::block_macro_margins cistus_slice {Metal1 Metal2 Metal3 Metal4 Metal5}
-
-# Incremental route of the nets that the new cells cut
-# The same layers and adjustments as the flow's global route (route.tcl,
-# whose antenna cells are already in place)
+# Corners and parasitics
+set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+set slice_libs $::env(ECO_SLICE_LIBS)
+define_corners slow fast
+read_liberty -corner slow ${cell_libs}_slow_1p08V_125C.lib
+read_liberty -corner slow ${sram_libs}_slow_1p08V_125C.lib
+read_liberty -corner slow [lsearch -inline $slice_libs *slow.lib]
+read_liberty -corner fast ${cell_libs}_fast_1p32V_m40C.lib
+read_liberty -corner fast ${sram_libs}_fast_1p32V_m55C.lib
+read_liberty -corner fast [lsearch -inline $slice_libs *fast.lib]
+read_db $::env(ECO_ODB)
 source $::env(CISTUS_ROOT)/flow/lib/fastroute.tcl
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-global_route -start_incremental
+set ::clock_tree_built 1
+read_sdc $::env(CISTUS_ROOT)/flow/cistus_flc/flow.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
+set_dont_use $::env(DONT_USE_CELLS)
+
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_capacitance -max_slew -violators
+
+set block [ord::get_db_block]
+set before [dict create]
 foreach inst [$block getInsts] {
-  if {![string match eco_* [$inst getName]]} continue
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+# Clock branches
+# The goals of flow/cistus_flc/clock.tcl, late arrivals at slow with the 5%
+# derate: 2.4 ns at the slice clock pins, 5.1 ns mean at the registers and
+# 4.6 ns at the buffer SRAM clock pins. Each head stands at the clk pin.
+set derate 1.05
+set clock_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_y [cistus::um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+lassign [cistus::core_box] core_llx core_lly core_urx core_ury
+set trunk_x [expr {$core_llx + 12.0}]
+set register_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {"clk" ni $clocks} continue
+  if {[get_property [get_cells -of_objects $pin] ref_name] ni {cistus_slice RM_IHPSG13_2P_256x32_c2_bm_bist}} {
+    lappend register_pins $pin
+  }
+}
+set sample {}
+for {set index 0} {$index < [llength $register_pins]} {incr index 7} {
+  lappend sample [lindex $register_pins $index]
+}
+set slice_pins [lmap slice [cistus::instances_of cistus_slice] {get_pins [$slice getName]/clk}]
+set sram_pins {}
+foreach sram [cistus::instances_of RM_IHPSG13_2P_256x32_c2_bm_bist] {
+  lappend sram_pins [get_pins [$sram getName]/A_CLK] [get_pins [$sram getName]/B_CLK]
+}
+# Input pin of the first cell of a branch: the last delay cell that
+# tune_branch put in front of it (prefix_N), else its first cell
+proc cistus::branch_head {prefix first} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $first]
+  for {set index 0} {[$block findInst ${prefix}_$index] ne "NULL"} {incr index} {
+    set inst [$block findInst ${prefix}_$index]
+  }
+  return [lindex [cistus::cell_pins $inst] 0]
+}
+foreach pin $slice_pins {
+  utl::info FLW 981 [format "before: %s late arrival %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+cistus::tune_branch [cistus::branch_head clk_slice_delay clk_slice_trunk_0] $slice_pins [expr {2.4 * $derate}] 0.03 \
+  [expr {$trunk_x + 30.0}] [expr {$port_y + 10.0}] eco_clk_slice_delay
+cistus::delay_early_leaves $register_pins [expr {0.45 * $derate}] eco_clk_leaf_delay
+cistus::tune_branch [cistus::branch_head clk_trunk_delay clk_trunk_0] $sample [expr {5.1 * $derate}] 0.05 \
+  [expr {$trunk_x + 60.0}] [expr {$port_y + 10.0}] eco_clk_trunk_delay
+cistus::tune_branch [cistus::branch_head clk_sram_delay clk_sram_trunk_0] $sram_pins [expr {4.6 * $derate}] 0.1 \
+  [expr {$trunk_x + 90.0}] [expr {$port_y + 10.0}] eco_clk_sram_delay
+foreach pin $slice_pins {
+  utl::info FLW 982 [format "after: %s late arrival %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+
+# The port delays follow the mean clock arrival, so the constraints are
+# read again with the branches tuned.
+read_sdc $::env(CISTUS_ROOT)/flow/cistus_flc/flow.sdc
+set_propagated_clock [all_clocks]
+
+# Loads and timing
+repair_design -cap_margin 15
+repair_timing -setup -setup_margin 0.03 -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+
+# Wires of every net on a new, moved or resized cell are rerouted
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
 }
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 983 "[dict size $touched] nets rerouted"
+
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1
+if {[repair_antennas]} {
+  detailed_route -droute_end_iter 64 -verbose 1
+}
+
+# Fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
+check_antennas
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 write_db $::env(ECO_OUT)

@@ -8,10 +8,11 @@ TOP_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 TOP_CORES ?= 4
 
 # Slice views
-# The slice's own abstract and timing views once its flow has written them,
-# until then a placeholder abstract with its ports and the outline that the
-# slice's configuration gives (or TOP_SLICE_OUTLINE, as "width height").
-TOP_SLICE_VIEWS ?= $(CURDIR)/build/cistus_slice/results/ihp-sg13g2/cistus_slice/base
+# The slice's own abstract, timing views and GDS once make slice-views has
+# written them, until then a placeholder abstract with its ports and the
+# outline that the slice's configuration gives (or TOP_SLICE_OUTLINE, as
+# "width height").
+TOP_SLICE_VIEWS ?= $(CURDIR)/build/cistus_slice/views
 TOP_SLICE_OUTLINE ?=
 TOP_SLICE_PLACEHOLDER = $(TOP_SCRATCH)/cistus_slice.lef
 TOP_SLICE_LEF ?= $(firstword $(wildcard $(TOP_SLICE_VIEWS)/cistus_slice.lef) $(TOP_SLICE_PLACEHOLDER))
@@ -28,55 +29,101 @@ $(TOP_SLICE_PLACEHOLDER): flow/cistus_flc/slice_placeholder_lef.tcl flow/cistus_
 	mkdir -p $(dir $@)
 	tclsh $< $@ $(or $(TOP_SLICE_OUTLINE),$$($(TOP_SLICE_DIE) | awk '/^DIE_AREA/ { print $$4, $$5 }'))
 
-# ORFS restarts a stage when its input database is newer than its result,
-# but it does not see the top's hook scripts or the slice's abstract. A stage
-# whose inputs are newer than its first result is cleaned first, and the
-# later stages follow by date.
+# Stage inputs, with content stamps as for the slice (scripts/stage_refresh.sh)
 TOP_FLOW_DIR = flow/cistus_flc
-TOP_SCRIPTS_floorplan = $(addprefix $(TOP_FLOW_DIR)/,config.mk floorplan.tcl keepout.tcl pdn.tcl) \
-  flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/tracks.tcl $(TOP_SLICE_LEF)
-TOP_SCRIPTS_place = $(addprefix $(TOP_FLOW_DIR)/,placement.tcl fence_release.tcl detail_place.tcl scan.tcl flow.sdc) \
-  flow/lib/place.tcl flow/lib/scan.tcl constraints/cistus_flc_func.sdc
-TOP_SCRIPTS_cts = $(addprefix $(TOP_FLOW_DIR)/,clock_prepare.tcl clock.tcl) flow/lib/clock.tcl flow/lib/place.tcl \
-  constraints/cistus_flc_func.sdc
+TOP_VERILOG := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TOP_SCRIPTS_synth = $(TOP_VERILOG) $(addprefix $(TOP_FLOW_DIR)/,config.mk synth.tcl flow.sdc) constraints/cistus_flc_func.sdc
+TOP_SCRIPTS_floorplan = $(addprefix $(TOP_FLOW_DIR)/,floorplan.tcl keepout.tcl pdn.tcl) \
+  flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/tracks.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS)
+TOP_SCRIPTS_place = $(addprefix $(TOP_FLOW_DIR)/,placement.tcl fence_release.tcl detail_place.tcl scan.tcl) \
+  flow/lib/place.tcl flow/lib/scan.tcl
+TOP_SCRIPTS_cts = $(addprefix $(TOP_FLOW_DIR)/,clock_prepare.tcl clock.tcl) flow/lib/clock.tcl flow/lib/place.tcl
 TOP_SCRIPTS_route = $(TOP_FLOW_DIR)/route.tcl flow/lib/fastroute.tcl
+TOP_SCRIPTS_finish = $(TOP_SLICE_GDS)
+TOP_SCRIPTS_eco = $(TOP_FLOW_DIR)/eco.tcl flow/lib/clock.tcl flow/lib/place.tcl $(TOP_SLICE_LIBS)
+TOP_PREVIOUS_synth = -
+TOP_PREVIOUS_floorplan = synth
+TOP_PREVIOUS_place = floorplan
+TOP_PREVIOUS_cts = place
+TOP_PREVIOUS_route = cts
+TOP_PREVIOUS_finish = route
+TOP_FIRST_synth = 1_1_yosys_canonicalize.rtlil
 TOP_FIRST_floorplan = 2_1_floorplan.odb
 TOP_FIRST_place = 3_1_place_gp_skip_io.odb
 TOP_FIRST_cts = 4_1_cts.odb
 TOP_FIRST_route = 5_1_grt.odb
-top_restart = if [ -e $(TOP_RESULTS)/$(TOP_FIRST_$(1)) ] && \
-  [ -n "$$(find $(TOP_SCRIPTS_$(1)) -newer $(TOP_RESULTS)/$(TOP_FIRST_$(1)))" ]; then \
-  echo "top: inputs of $(1) changed, restarting it"; $(TOP_ORFS) clean_$(1); fi
+TOP_FIRST_finish = 6_1_fill.odb
+TOP_FILES_synth = 1_ mem clock_period
+TOP_FILES_floorplan = 2_
+TOP_FILES_place = 3_
+TOP_FILES_cts = 4_
+TOP_FILES_route = 5_ route.guide updated_clks
+TOP_FILES_finish = 6_
+top_prepare = scripts/stage_refresh.sh prepare $(TOP_WORK) $(1) $(TOP_PREVIOUS_$(1)) $(TOP_FIRST_$(1)) \
+  "$(TOP_FILES_$(1))" -- $(TOP_SCRIPTS_$(1)) || { [ $$? = 10 ] && $(TOP_ORFS) clean_$(1); }
+top_stamp = scripts/stage_refresh.sh stamp $(TOP_WORK) $(1) $(TOP_PREVIOUS_$(1)) -- $(TOP_SCRIPTS_$(1))
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-signoff top-orfs early-top
 top-synth: $(TOP_SLICE_LEF)
+	$(call top_prepare,synth)
 	$(TOP_ORFS) synth
+	$(call top_stamp,synth)
 
 top-floorplan: top-synth
-	$(call top_restart,floorplan)
+	$(call top_prepare,floorplan)
 	$(TOP_ORFS) floorplan
+	$(call top_stamp,floorplan)
 
 top-place: top-floorplan
-	$(call top_restart,place)
+	$(call top_prepare,place)
 	$(TOP_ORFS) place
+	$(call top_stamp,place)
 
 top-cts: top-place
-	$(call top_restart,cts)
+	$(call top_prepare,cts)
 	$(TOP_ORFS) cts
+	$(call top_stamp,cts)
 
 top-route: top-cts
-	$(call top_restart,route)
+	$(call top_prepare,route)
 	$(TOP_ORFS) route
+	$(call top_stamp,route)
 
-# To GDS, with the slice's GDS merged in
+# To GDS, with the slice's GDS merged in, then the ECO
 top-final: top-route
 	@test -n "$(TOP_SLICE_GDS)" || { echo "top-final: no slice GDS in $(TOP_SLICE_VIEWS)"; exit 1; }
+	$(call top_prepare,finish)
 	$(TOP_ORFS) finish
+	$(call top_stamp,finish)
+	$(MAKE) --no-print-directory top-eco
 
-# Full sign-off of the top, on the synthesized netlist, the routed database
-# and the GDS that top-final leaves
+# ECO on the routed top (flow/cistus_flc/eco.tcl) with sign-off's
+# parasitics of the base flow's database, as the eco variant of the flow,
+# which then writes its own report, netlist and GDS. It reruns when the base
+# database or the ECO script is newer than the eco variant's GDS.
+TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/cistus_flc/eco
+TOP_BASE_FINAL = $(TOP_RESULTS)/6_final.odb
+TOP_BASE_PARASITICS = build/signoff/cistus_flc_base/parasitics
+.PHONY: top-eco
+top-eco:
+	@if FLOW_VARIANT=eco scripts/stage_refresh.sh prepare $(TOP_WORK) eco finish 6_final.gds 6_ -- $(TOP_SCRIPTS_eco) \
+	  && [ -e $(TOP_WORK)/stamps/eco ]; then echo "top-eco: up to date"; exit 0; fi; \
+	set -e; mkdir -p $(TOP_ECO); \
+	if [ ! $(TOP_BASE_PARASITICS)/slow_1p08V_125C.spef -nt $(TOP_BASE_FINAL) ]; then \
+	  signoff run signoff/cistus_flc.toml -D stage=base -j $(TOP_CORES) --only parasitics --out build/signoff/cistus_flc_base; fi; \
+	CISTUS_ROOT=$(CURDIR) CISTUS_CONSTRAINTS=$(CURDIR)/constraints ECO_ODB=$(TOP_BASE_FINAL) \
+	  ECO_SPEF=$(TOP_BASE_PARASITICS) ECO_OUT=$(TOP_ECO)/6_1_fill.odb ECO_SLICE_LIBS="$(TOP_SLICE_LIBS)" \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+	  openroad -no_splash -threads $(TOP_CORES) -exit flow/cistus_flc/eco.tcl >$(TOP_ECO)/eco.log 2>&1 || { tail -20 $(TOP_ECO)/eco.log; exit 1; }; \
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc; \
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	scripts/stage_refresh.sh stamp $(TOP_WORK) eco finish -- $(TOP_SCRIPTS_eco)
+
+# Full sign-off of the top, on the synthesized netlist, the routed (eco)
+# database and the GDS that top-final leaves
 top-signoff: top-final
-	signoff run signoff/cistus_flc.toml -j $(TOP_CORES) --out build/signoff/cistus_flc
+	signoff run signoff/cistus_flc.toml -j $(TOP_CORES) --record --out build/signoff/cistus_flc
 
 # Any other ORFS target of the top, e.g. make top-orfs TARGET=gui_floorplan
 top-orfs:
@@ -96,7 +143,7 @@ TOP_IR_CSV ?= build/signoff/cistus_flc/ir/VDD.voltage.csv
 .PHONY: top-image top-ir-map
 top-image:
 	mkdir -p $(TOP_IMAGE_DIR)
-	echo "read_db $(TOP_RESULTS)/6_final.odb; write_def $(TOP_IMAGE_DIR)/final.def" | openroad -no_splash -threads $(TOP_CORES) -exit
+	echo "read_db $(TOP_ECO)/6_final.odb; write_def $(TOP_IMAGE_DIR)/final.def" | openroad -no_splash -threads $(TOP_CORES) -exit
 	IMAGE_WIDTH=1200 IMAGE_HEIGHT=260 $(PYTHON_EXE) flow/lib/layout_image.py $(TOP_IMAGE_DIR)/final.def \
 	  doc/images/cistus_flc_layout.png $(TOP_LEFS)
 

@@ -82,3 +82,43 @@ foreach first [cistus::scan_flops] {
   incr moved [cistus::chain_pair $first $second]
 }
 utl::info FLW 962 "$moved synchronizer second stages moved behind their first stages"
+
+# Scan outputs held low in operation
+# Each scan_out port, the slices' chains 0 to 15 and the top's 16 to 19,
+# leaves through an AND with scan_en, so that the ports stay low while
+# scan_en is low, as the RTL ties them, and follow the chain in shift. The
+# gates are named scan_out_gate_N and stand beside their ports.
+proc cistus::gate_scan_outputs {enable_port master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set enable [[$block findBTerm $enable_port] getNet]
+  lassign [cistus::core_box] core_llx core_lly core_urx core_ury
+  set gated 0
+  foreach port [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$port getName] -> index]} continue
+    set chain [$port getNet]
+    set drivers {}
+    foreach pin [$chain getITerms] {
+      if {[$pin isOutputSignal]} { lappend drivers $pin }
+    }
+    if {[llength $drivers] != 1} {
+      utl::error FLW 963 "[$port getName]: [llength $drivers] drivers on its net, expected the chain's end"
+    }
+    set gate [odb::dbInst_create $block $master scan_out_gate_$index]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max([cistus::um [expr {([$box xMin] + [$box xMax]) / 2}]], $core_llx + 10.0), $core_urx - 10.0)}]
+    set y [expr {min(max([cistus::um [expr {([$box yMin] + [$box yMax]) / 2}]], $core_lly + 10.0), $core_ury - 10.0)}]
+    set dbu [cistus::dbu]
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    set out [odb::dbNet_create $block scan_out_gated_$index]
+    $port disconnect
+    $port connect $out
+    [$gate findITerm A] connect $chain
+    [$gate findITerm B] connect $enable
+    [$gate findITerm X] connect $out
+    incr gated
+  }
+  utl::info FLW 964 "$gated scan outputs gated with $enable_port"
+}
+cistus::gate_scan_outputs scan_en sg13g2_and2_1

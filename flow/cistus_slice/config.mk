@@ -78,6 +78,10 @@ export POST_CTS_TCL = $(SLICE_FLOW)/clock.tcl
 # repair aims that far above zero. The SRAM pins' extra hold margin is in
 # the flow's SDC.
 export HOLD_SLACK_MARGIN = 0.05
+# Extraction read an SRAM read-out net at 67.9 fF against the macro's 64 fF
+# limit that repair had met on estimated wires (run 042), so load repair
+# keeps 15% below each limit.
+export CAP_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0.15
 
 # Routing

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-repair_design
+repair_design -cap_margin 15
 repair_timing -setup -setup_margin 0.03 -skip_last_gasp
 repair_timing -hold -hold_margin 0.03
 detailed_placement

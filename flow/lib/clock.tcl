@@ -145,3 +145,72 @@ proc cistus::tune_branch {head sinks goal tolerance x y prefix} {
     $prefix $index $start $arrival $goal]
   return $arrival
 }
+
+# Clock gate above a register clock pin (an sta pin): the instance whose
+# GCLK drives the pin through buffers alone, or NULL
+proc cistus::gate_above {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return NULL }
+    set inst [$driver getInst]
+    if {[[$driver getMTerm] getName] eq "GCLK"} { return $inst }
+    set master [[$inst getMaster] getName]
+    if {![string match *_buf_* $master] && ![string match *_dlygate* $master]} { return NULL }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Delay cells ahead of the clock of each group of registers (pins, the
+# register clock pins of one clock) that arrives on average more than
+# spread ns (late, derate included) before the latest register. A group is
+# the registers behind one clock gate, whose delay then goes ahead of the
+# gate's clock pin, so that the gate keeps its registers' timing, or else
+# the registers of one leaf buffer. The tree builder balances gated against
+# free branches only coarsely; this brings the early groups up to the late
+# ones. Returns the number of groups delayed.
+proc cistus::delay_early_leaves {pins spread prefix} {
+  set groups [dict create]
+  set heads [dict create]
+  set latest -1e9
+  foreach pin $pins {
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6} continue
+    set latest [expr {max($latest, $late)}]
+    set gate [cistus::gate_above $pin]
+    if {$gate ne "NULL"} {
+      set key [$gate getName]
+      set head [$gate findITerm CLK]
+    } else {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set key [$inst getName]
+      set head [$inst findITerm A]
+      if {$head eq "NULL"} continue
+    }
+    dict set heads $key $head
+    dict lappend groups $key [list $pin $late]
+  }
+  set goal [expr {$latest - $spread}]
+  set index 0
+  dict for {key members} $groups {
+    set sum 0.0
+    foreach member $members {
+      set sum [expr {$sum + [lindex $member 1]}]
+    }
+    if {$sum / [llength $members] >= $goal} continue
+    set head [dict get $heads $key]
+    lassign [cistus::center [$head getInst]] x y
+    cistus::tune_branch $head [lmap member $members {lindex $member 0}] [expr {$goal + $spread / 4}] \
+      [expr {$spread / 4}] [cistus::um $x] [cistus::um $y] ${prefix}_$index
+    incr index
+  }
+  utl::info FLW 945 [format "%s: %d of %d register groups delayed, latest register %.3f ns, goal from %.3f ns" \
+    $prefix $index [dict size $groups] $latest $goal]
+  return $index
+}

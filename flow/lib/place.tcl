@@ -92,6 +92,51 @@ proc cistus::remove_buffer_chains {{pattern *rebuffer*} {min_length 3}} {
 # Moves each clock gate (cells of master) to the centroid of the registers
 # that its output pin clocks, so that gated branches stay short. Detailed
 # placement legalizes them afterwards.
+# Splits each clock gate (master, output pin) that drives more than limit
+# registers into gates of at most limit registers each, in order of x. The
+# copies share the original's clock, enable and test inputs and are named
+# after it with _split1, _split2 and so on. Returns the number of gates added.
+proc cistus::split_clock_gates {master output limit} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      lappend loads [list [lindex [cistus::center [$pin getInst]] 0] $pin]
+    }
+    set count [llength $loads]
+    if {$count <= $limit} continue
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {($count + $limit - 1) / $limit}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set name [$inst getName]_split$group
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach pin [$inst getITerms] {
+        set pin_name [[$pin getMTerm] getName]
+        if {$pin_name eq $output || [$pin getNet] eq "NULL" || [$pin getSigType] in {POWER GROUND}} continue
+        [$copy findITerm $pin_name] connect [$pin getNet]
+      }
+      set gated [odb::dbNet_create $block [$net getName]_split$group]
+      $gated setSigType CLOCK
+      [$copy findITerm $output] connect $gated
+      foreach load [lrange $loads [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]] {
+        set pin [lindex $load 1]
+        $pin disconnect
+        $pin connect $gated
+      }
+      $copy setLocation {*}[$inst getLocation]
+      $copy setPlacementStatus PLACED
+      incr added
+    }
+  }
+  utl::info FLW 933 "$added clock gates added to keep each at $limit registers at most"
+  return $added
+}
+
 proc cistus::place_clock_gates {master output} {
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
