@@ -82,6 +82,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+# The buffer SRAMs' read-out pins have a 64 fF limit that extraction reads
+# above the estimate, as in the slice (run 042), so load repair keeps 15%
+# below each limit.
+export CAP_MARGIN = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
