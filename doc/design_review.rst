@@ -96,9 +96,10 @@ name them.
        one trip in four cycles and the channel delivers three records in four
        cycles at a depth of 3.
      - medium
-     - The arbiter counts a pop in the same cycle, and ``HEAD_DEPTH`` covers
-       the refill loop that remains. With the read request registered the loop
-       is four edges, so the depth is 4.
+     - The arbiter counts a pop in the same cycle and serves the popped
+       channel first, so the loop closes in three edges. ``HEAD_DEPTH`` is 4,
+       which leaves one entry for a read that the partner's empty head queue
+       takes first (record 049).
      - slice bench ``test=drain_one`` and top bench ``test=drain``
    * - R7
      - Means inside a 5% tolerance each, a slice at its 0.6 ns skew limit and

@@ -134,13 +134,14 @@ when its head queue entries plus its reads in flight, less a pop in the same
 cycle, are fewer than ``HEAD_DEPTH``. The arbiter registers its request, so
 the SRAM samples the read address one edge after the arbiter decides and
 never reads the address that port A writes at the same edge. Between the two
-channels the arbiter serves them in turn when both may read.
+channels the arbiter first serves a channel whose head queue is empty with
+no read in flight, so that the merge sees its oldest key, then the channel
+that the merge pops in the same cycle, and otherwise the two in turn.
 
 The merge's pop is known only late in the cycle. The arbiter therefore
-prepares its next state for both outcomes, and the pop only selects one of
-them, so the SRAM's address pins are driven from registers and the merge
-decision stays off the SRAM's setup. Counting the same-cycle pop keeps the
-refill loop at four edges (see `Capacity`_).
+prepares its next state for every outcome, and the pop only selects one of
+them and steers the read address multiplexer in front of the SRAM. Counting
+the same-cycle pop keeps the refill loop at three edges (see `Capacity`_).
 
 The read data is captured in a register placed at the SRAM's pin edge. The
 SRAM's clock-to-output leaves little more than a wire for the rest of the
@@ -385,10 +386,12 @@ north gap fills 97 of its 166 pin sites and its pins must use both layers.
 
 The core is 2 x 702.83 um + 40 um = 1,446 um wide. Its height comes from the
 cell area at the utilization target (see `Utilization and size`_). The
-estimate gave about 660 um. The flow sizes the core for 445,000 um2 of cells
-after the clock tree and repair, (445,000 / 0.56 + 385,000) / 1,445.76 =
-816 um, so the core is 1,445.76 x 816.48 um and the die 1,453.44 x 824.04 um
-(runs 020 and 021). That leaves a band of about 543 um between the SRAM rows.
+estimate gave about 660 um. The flow sizes the core for 482,000 um2 of cells
+after the clock tree and repair, which the depth-3 slice's 445,900 um2 (run
+042) and the depth-4 trial's 8% more placed area give. Then
+(482,000 / 0.56 + 385,000) / 1,445.76 = 862 um, so the core is
+1,445.76 x 861.84 um and the die 1,453.44 x 869.40 um. That leaves a band of
+about 588 um between the SRAM rows.
 
 Top
 ~~~
@@ -523,10 +526,11 @@ remaining 0.25 to 0.43 ns at slow, plus the 50 ps hold uncertainty. SRAM
 clock pins are not registers, so this offset lies outside the insertion and
 skew figures and is listed here instead.
 
-In the slice the lead is about 0.25 ns. The read address follows the merge's
-pop in the same cycle, and with the SRAMs 0.5 ns ahead it missed setup by
-0.07 ns while the read-out path kept 1.2 ns (run 042). Delay cells then make
-up the hold at the SRAM inputs.
+In the slice the SRAM clock pins are level with the registers. The read
+address follows the merge's pop in the same cycle, and it missed setup by
+0.07 ns with the SRAMs 0.5 ns ahead (run 042) and by 0.04 ns at 0.25 ns
+ahead (run 048), while the read-out path kept about 1 ns. Delay cells then
+make up the hold at the SRAM inputs.
 
 .. table:: SRAM clock pins clocked early
 
@@ -534,8 +538,8 @@ up the hold at the SRAM inputs.
    Level  Instances                                     Pins, early by
    =====  ============================================  ==================
    slice  ``u_pair0.u_sram`` to ``u_pair3.u_sram``      ``A_CLK``,
-                                                        ``B_CLK``, about
-                                                        0.25 ns
+                                                        ``B_CLK``, level
+                                                        (0 ns)
    top    ``u_packet_buffer.u_sram_low``,               ``A_CLK``,
           ``u_packet_buffer.u_sram_high``               ``B_CLK``, up to
                                                         0.6 ns
@@ -581,16 +585,17 @@ data record waiting for its turn on port A, five records need staging places
 while the FIFO still has room. Two places a channel would give four and lose
 one record, and the owed epoch would then cost many more. Three give six.
 
-``HEAD_DEPTH`` must cover the refill loop. A pop at edge k is counted by the
-arbiter in the same cycle, its registered request reaches the SRAM at edge
-k+1, the read register at k+2 and the head queue at k+3, and the new entry
-can be popped at k+4. One backlogged channel therefore drains at one record
-per cycle only with four records in its loop, and at three in four cycles
-with a depth of 3. Without the same-cycle credit the loop would take five
-edges. ``HEAD_DEPTH`` is 4. An arbiter that drove the read address straight
-from the pop would shorten the loop to three edges and allow a depth of 3,
-but would put the merge decision on the SRAM's address setup, which the early
-SRAM clock (see `Clock insertion and skew`_) makes shorter still.
+``HEAD_DEPTH`` must cover the refill loop. A pop before edge k steers the
+read address, the SRAM samples it at edge k, the read register takes the data
+at k+1 and the head queue at k+2, and the new entry can be popped before edge
+k+3. One backlogged channel therefore drains at one record per cycle with
+three records in its loop. ``HEAD_DEPTH`` is 4, so that one read can go to
+the partner channel's empty head queue without a gap in the draining
+channel's head. With a depth of 3 that read left the draining channel's head
+empty for a cycle, and newer keys of other channels passed its older entries
+far beyond the ordering bound (record 049). The pop on the read address puts
+the merge decision on the SRAM's address setup, which is why the slice's
+SRAMs are not clocked early.
 
 Utilization and size
 ~~~~~~~~~~~~~~~~~~~~
@@ -611,7 +616,8 @@ The estimates are about 17,000 placed instances a slice and 12,000 at the
 top, 80,000 in all, with 18 SRAMs of 702.83 x 136.97 um (96,267 um2). The head
 queues move the slice's count most. Trial synthesis and placement of one RTL
 at both depths gave 24,012 placed instances at a depth of 3 and 26,039 at 4
-(runs 018 and 019, record 001), so ``HEAD_DEPTH`` is 3, the nearer of the two.
+(runs 018 and 019, record 001). ``HEAD_DEPTH`` was 3, the nearer of the two,
+until the ordering misses of record 049 made it 4.
 Both counts are well above the estimate, because placement adds about 2,600
 buffers for the library's fanout limit of 8 and about 1,300 tie cells. The
 top's own logic synthesizes to 13,276 cells (run 026), so the design will

@@ -6,7 +6,7 @@
 module cistus_slice #(
   // Three entries cover the refill loop of three edges (SRAM read, pin register, head entry), so that one
   // backlogged channel drains at one record a cycle.
-  parameter int HEAD_DEPTH = 3
+  parameter int HEAD_DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

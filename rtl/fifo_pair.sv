@@ -166,12 +166,16 @@ module fifo_pair #(
   end
 
   // Port B arbitration for each outcome of the merge: no pop from this pair (0), a pop of the lower channel (1)
-  // or of the upper channel (2). A channel's claims (head entries plus reads in flight) are kept as a thermometer
-  // code, so that neither the credit nor the update needs an adder behind the merge. Only entries written at an
-  // earlier edge are read, so port B never reads the address that port A writes.
+  // or of the upper channel (2). The channel popped in the cycle gets the read first, so that a channel that
+  // drains at one record per cycle keeps its head queue full and newer keys of its partner cannot pass its
+  // older entries. Otherwise the turn alternates. A channel's claims (head entries plus reads in flight) are
+  // kept as a thermometer code, so that neither the credit nor the update needs an adder behind the merge. Only
+  // entries written at an earlier edge are read, so port B never reads the address that port A writes.
   for (genvar outcome = 0; outcome < 3; outcome++) begin : g_outcome
     logic [1:0]                  pop;
     logic [1:0]                  eligible;
+    logic [1:0]                  empty;
+    logic [1:0]                  refill;
     logic [1:0]                  choice;
     logic [1:0][HEAD_DEPTH-1:0]  claimed_after;
     logic                        turn_after;
@@ -186,7 +190,12 @@ module fifo_pair #(
                               : claimed[c];
     end
 
-    assign choice[1] = eligible[1] & (~eligible[0] | read_turn);
+    assign empty[0] = eligible[0] & ~claimed[0][0];
+    assign empty[1] = eligible[1] & ~claimed[1][0];
+    assign refill[0] = pop[0] & eligible[0];
+    assign refill[1] = pop[1] & eligible[1];
+    assign choice[1] = (empty[0] | empty[1]) ? empty[1] & (~empty[0] | read_turn)
+                     : refill[1] | (eligible[1] & ~refill[0] & (~eligible[0] | read_turn));
     assign choice[0] = eligible[0] & ~choice[1];
     assign turn_after = (choice[0] | choice[1]) ? choice[0] : read_turn;
   end

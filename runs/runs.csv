@@ -44,3 +44,7 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells
 044_top_trial_leaves,2026-12-25 11:30,clock tree and repair (trial),-1.030,,,,,,,
 045_top_trial_gate_groups,2026-12-25 11:37,clock tree and repair (trial),-0.760,-0.760,0.040,,,,,
 046_top_trial_split_gates,2026-12-25 11:55,clock tree and repair (trial),0.010,0.000,0.050,,,,,
+043_slice_final,2026-12-25 11:58,GDS (SRAMs 0.25 ns early),,,,0,0,,,
+047_top_final_trial,2026-12-25 12:04,routing (RTL of run 048),,,,,,,,
+048_slice_eco_signoff,2026-12-25 12:44,ECO and sign-off,-0.040,-0.040,0.048,0,0,446952,,
+049_rtl_head_depth4,2026-12-25 12:55,bench and sweeps,,,,,,,,

@@ -14,7 +14,9 @@ level=${1:-}
 flow_platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 slice_results=$root/build/cistus_slice/results/ihp-sg13g2/cistus_slice/base
-top_results=$root/build/cistus_flc/results/ihp-sg13g2/cistus_flc/base
+slice_final=$root/build/cistus_slice/results/ihp-sg13g2/cistus_slice/eco
+slice_views=$root/build/cistus_slice/views
+top_final=$root/build/cistus_flc/results/ihp-sg13g2/cistus_flc/eco
 lefs="$flow_platform/lef/sg13g2_tech.lef $flow_platform/lef/sg13g2_stdcell.lef
   $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
 
@@ -25,9 +27,9 @@ case "$level" in
     input=${SCAN_INPUT:-$slice_results/3_place.odb}
     chains=4 ;;
   cistus_flc)
-    input=${SCAN_INPUT:-$top_results/6_final.odb}
-    slice_input=${SCAN_SLICE_INPUT:-$slice_results/6_final.odb}
-    top_lefs="$lefs ${SCAN_SLICE_LEF:-$slice_results/cistus_slice.lef}"
+    input=${SCAN_INPUT:-$top_final/6_final.odb}
+    slice_input=${SCAN_SLICE_INPUT:-$slice_final/6_final.odb}
+    top_lefs="$lefs ${SCAN_SLICE_LEF:-$slice_views/cistus_slice.lef}"
     chains=20 ;;
   *)
     echo "SCAN FAIL: unknown level '$level' (cistus_slice or cistus_flc)"

@@ -35,10 +35,10 @@ foreach root $roots {
 
 # SRAM branch
 # Taken after the trunk's first delay cell. Its delay cells bring the SRAM
-# clock pins to about 0.25 ns ahead of the registers' mean, which serves the
-# SRAM inputs' hold and the read path. At 0.5 ns ahead (run 042) the read
-# address missed setup by 0.07 ns behind the merge's pop, while the read-out
-# path kept 1.2 ns and the SRAM inputs 0.34 ns of hold at slow. One buffer on each side, level with
+# clock pins level with the registers' mean. The read address follows the
+# merge's pop in the same cycle and missed setup by 0.07 ns with the SRAMs
+# 0.5 ns ahead (run 042) and by 0.04 ns at 0.25 ns ahead (run 048), while the
+# read-out path kept 0.96 ns and the SRAM inputs 0.32 ns of hold at slow. One buffer on each side, level with
 # the centre, drives the four clock pins of its two SRAMs straight across the
 # band.
 set tap [$block findNet clk_trunk_net_1]
@@ -46,6 +46,7 @@ set branch [cistus::clock_chain $tap [list \
   [list sg13g2_dlygate4sd3_1 [expr {$centre_x + 20}] [expr {$centre_y + 60}]] \
   [list sg13g2_dlygate4sd1_1 [expr {$centre_x + 20}] [expr {$centre_y + 46}]] \
   [list sg13g2_dlygate4sd1_1 [expr {$centre_x + 20}] [expr {$centre_y + 39}]] \
+  [list sg13g2_dlygate4sd1_1 [expr {$centre_x + 20}] [expr {$centre_y + 25}]] \
   [list sg13g2_buf_8 [expr {$centre_x + 20}] [expr {$centre_y + 32}]]] clk_sram]
 set sides [dict create]
 foreach sram [cistus::instances_of RM_IHPSG13_2P_256x32_c2_bm_bist] {

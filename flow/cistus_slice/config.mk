@@ -40,7 +40,7 @@ export CORNERS = slow fast
 # The core is two SRAMs and the 40 um gap wide. Its height follows from
 # SLICE_CELL_AREA, the expected final standard-cell area after the tree and
 # repair, at SLICE_UTILIZATION of the core outside the four SRAMs.
-export SLICE_CELL_AREA ?= 445000
+export SLICE_CELL_AREA ?= 482000
 export SLICE_UTILIZATION ?= 0.56
 SLICE_MARGIN_X = 3.84
 SLICE_MARGIN_Y = 3.78

@@ -40,7 +40,9 @@ remove_fillers
 global_route -start_incremental
 
 repair_design -cap_margin 15
-repair_timing -setup -setup_margin 0.03 -skip_last_gasp
+# Extraction after the ECO's own reroute read the read-address paths up to
+# 0.14 ns worse than the ECO did from the parasitics before it (run 048).
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose
