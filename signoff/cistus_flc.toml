@@ -100,6 +100,6 @@ workload = "test=virus"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 sources.VDD = [["TopMetal2", 986.7, 26.78], ["TopMetal2", 2960.2, 26.78], ["TopMetal2", 4933.6, 26.78],
-  ["TopMetal2", 986.7, 1119.38], ["TopMetal2", 2960.2, 1119.38], ["TopMetal2", 4933.6, 1119.38]]
+  ["TopMetal2", 986.7, 1164.69], ["TopMetal2", 2960.2, 1164.69], ["TopMetal2", 4933.6, 1164.69]]
 sources.VSS = [["TopMetal2", 986.7, 10.78], ["TopMetal2", 2960.2, 10.78], ["TopMetal2", 4933.6, 10.78],
-  ["TopMetal2", 986.7, 1103.38], ["TopMetal2", 2960.2, 1103.38], ["TopMetal2", 4933.6, 1103.38]]
+  ["TopMetal2", 986.7, 1148.69], ["TopMetal2", 2960.2, 1148.69], ["TopMetal2", 4933.6, 1148.69]]
