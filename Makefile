@@ -103,8 +103,11 @@ slice-eco:
 	  && [ -e $(SLICE_WORK)/stamps/eco ]; then echo "slice-eco: up to date"; exit 0; fi; \
 	set -e; mkdir -p $(SLICE_ECO); \
 	if [ ! $(SLICE_BASE_PARASITICS)/slow_1p08V_125C.spef -nt $(SLICE_BASE_FINAL) ]; then \
-	  signoff run signoff/cistus_slice.toml -D stage=base -j 4 --only parasitics --out build/signoff/cistus_slice_base; fi; \
-	CISTUS_ROOT=$(CURDIR) CISTUS_CONSTRAINTS=$(CURDIR)/constraints ECO_ODB=$(SLICE_BASE_FINAL) \
+	  signoff run signoff/cistus_slice.toml -D stage=base -j 4 --only parasitics --out build/signoff/cistus_slice_base || true; fi; \
+	test -s $(SLICE_BASE_PARASITICS)/slow_1p08V_125C.spef -a -s $(SLICE_BASE_PARASITICS)/fast_1p32V_m40C.spef; \
+	opens="$$($(PYTHON_EXE) flow/lib/spef_opens.py $(SLICE_BASE_PARASITICS)/slow_1p08V_125C.spef)"; \
+	echo "slice-eco: nets with an open to reroute: $${opens:-none}"; \
+	ECO_REROUTE_NETS="$$opens" CISTUS_ROOT=$(CURDIR) CISTUS_CONSTRAINTS=$(CURDIR)/constraints ECO_ODB=$(SLICE_BASE_FINAL) \
 	  ECO_SPEF=$(SLICE_BASE_PARASITICS) ECO_OUT=$(SLICE_ECO)/6_1_fill.odb \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \

@@ -125,6 +125,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets that extraction found open are routed again too
+foreach name [split [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_NETS) : ""}]] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 965 "open net $name not found"
+  }
+  dict set touched $name $net
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

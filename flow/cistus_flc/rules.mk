@@ -110,8 +110,11 @@ top-eco:
 	  && [ -e $(TOP_WORK)/stamps/eco ]; then echo "top-eco: up to date"; exit 0; fi; \
 	set -e; mkdir -p $(TOP_ECO); \
 	if [ ! $(TOP_BASE_PARASITICS)/slow_1p08V_125C.spef -nt $(TOP_BASE_FINAL) ]; then \
-	  signoff run signoff/cistus_flc.toml -D stage=base -j $(TOP_CORES) --only parasitics --out build/signoff/cistus_flc_base; fi; \
-	CISTUS_ROOT=$(CURDIR) CISTUS_CONSTRAINTS=$(CURDIR)/constraints ECO_ODB=$(TOP_BASE_FINAL) \
+	  signoff run signoff/cistus_flc.toml -D stage=base -j $(TOP_CORES) --only parasitics --out build/signoff/cistus_flc_base || true; fi; \
+	test -s $(TOP_BASE_PARASITICS)/slow_1p08V_125C.spef -a -s $(TOP_BASE_PARASITICS)/fast_1p32V_m40C.spef; \
+	opens="$$($(PYTHON_EXE) flow/lib/spef_opens.py $(TOP_BASE_PARASITICS)/slow_1p08V_125C.spef)"; \
+	echo "top-eco: nets with an open to reroute: $${opens:-none}"; \
+	ECO_REROUTE_NETS="$$opens" CISTUS_ROOT=$(CURDIR) CISTUS_CONSTRAINTS=$(CURDIR)/constraints ECO_ODB=$(TOP_BASE_FINAL) \
 	  ECO_SPEF=$(TOP_BASE_PARASITICS) ECO_OUT=$(TOP_ECO)/6_1_fill.odb ECO_SLICE_LIBS="$(TOP_SLICE_LIBS)" \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
