@@ -12,6 +12,7 @@
 
 source $::env(CISTUS_ROOT)/flow/lib/place.tcl
 source $::env(CISTUS_ROOT)/flow/lib/clock.tcl
+source $::env(CISTUS_ROOT)/flow/lib/eco.tcl
 
 # Corners and parasitics
 set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
@@ -107,6 +108,7 @@ read_sdc $::env(CISTUS_ROOT)/flow/cistus_flc/flow.sdc
 set_propagated_clock [all_clocks]
 
 # Loads and timing
+cistus::buffer_loaded_outputs RM_IHPSG13_2P_256x32_c2_bm_bist 64 0.85 sg13g2_buf_4
 repair_design -cap_margin 15
 repair_timing -setup -setup_margin 0.03 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05

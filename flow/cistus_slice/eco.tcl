@@ -7,6 +7,7 @@
 # here on the routed database, since another full route costs 20 minutes.
 
 source $::env(CISTUS_ROOT)/flow/lib/place.tcl
+source $::env(CISTUS_ROOT)/flow/lib/eco.tcl
 
 # Corners and parasitics
 set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
@@ -39,6 +40,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+cistus::buffer_loaded_outputs RM_IHPSG13_2P_256x32_c2_bm_bist 64 0.85 sg13g2_buf_4
 repair_design -cap_margin 15
 # Extraction after the ECO's own reroute read the read-address paths up to
 # 0.14 ns worse than the ECO did from the parasitics before it (run 048).
