@@ -2,7 +2,7 @@ Integration notes
 =================
 
 cistus-FLC is delivered as one hard block, ``cistus_flc``, of
-5,920.32 x 1,130.22 um in the current floorplan draft. It contains four placements of the
+5,920.32 x 1,175.58 um. It contains four placements of the
 hardened slice ``cistus_slice`` and two buffer SRAMs of its own, 18
 RM_IHPSG13_2P_256x32_c2_bm_bist in all. The chip sees only ``cistus_flc``. The
 slice's views are delivered as well, for the chip's own sign-off of the

@@ -410,8 +410,8 @@ clocks, resets and scan have their pins. The two buffer SRAMs sit side by
 side at the north edge, centred, at R0 with pins down and 40 um apart. The
 stream leaves through that gap to its pins on the north edge. The die was
 estimated at about 5.92 x 0.98 mm with a slice 700 um high. With the slice of
-824.04 um it is 5,920.32 x 1,130.22 um (the 26.46 um strip, the slice and a
-272.16 um north band, with margins), run 027.
+869.40 um it is 5,920.32 x 1,175.58 um (the 26.46 um strip, the slice and a
+272.16 um north band, with margins), run 050.
 
 Power grid
 ----------

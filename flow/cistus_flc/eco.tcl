@@ -26,6 +26,7 @@ read_liberty -corner fast ${cell_libs}_fast_1p32V_m40C.lib
 read_liberty -corner fast ${sram_libs}_fast_1p32V_m55C.lib
 read_liberty -corner fast [lsearch -inline $slice_libs *fast.lib]
 read_db $::env(ECO_ODB)
+cistus::rename_port_shadows
 source $::env(CISTUS_ROOT)/flow/lib/fastroute.tcl
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.2

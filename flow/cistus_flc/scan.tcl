@@ -114,6 +114,9 @@ proc cistus::gate_scan_outputs {enable_port master_name} {
     set out [odb::dbNet_create $block scan_out_gated_$index]
     $port disconnect
     $port connect $out
+    if {[$chain getName] eq [$port getName]} {
+      $chain rename scan_chain_end_$index
+    }
     [$gate findITerm A] connect $chain
     [$gate findITerm B] connect $enable
     [$gate findITerm X] connect $out

@@ -27,3 +27,20 @@ proc cistus::buffer_loaded_outputs {master limit_ff fraction buffer} {
   }
   return $count
 }
+
+# Renames every net that carries a port's name but not that port. The
+# Verilog writer names a port's connection after the port, so such a net
+# would merge with it in the netlist (the scan output gates of runs 050 and
+# earlier read as loops through scan_out[0] to scan_out[15]).
+proc cistus::rename_port_shadows {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach port [$block getBTerms] {
+    set net [$block findNet [$port getName]]
+    if {$net eq "NULL" || $net eq [$port getNet]} continue
+    $net rename [$port getName]_internal
+    utl::info FLW 986 "net [$port getName] renamed [$net getName], apart from its port"
+    incr count
+  }
+  return $count
+}
