@@ -48,3 +48,8 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells
 047_top_final_trial,2026-12-25 12:04,routing (RTL of run 048),,,,,,,,
 048_slice_eco_signoff,2026-12-25 12:44,ECO and sign-off,-0.040,-0.040,0.048,0,0,446952,,
 049_rtl_head_depth4,2026-12-25 12:55,bench and sweeps,,,,,,,,
+050_top_final,2026-12-25 14:03,GDS (base),,,0.042,0,0,,,
+051_slice_eco,2026-12-25 13:51,ECO with output buffers and GDS,,,,0,0,484909,56.3,28203
+052_slice_signoff,2026-12-25 14:48,sign-off (SIGNOFF PASS),0.045,0.000,0.026,0,0,484909,56.3,28203
+053_slice_signoff,2026-12-25 15:18,sign-off at 48f59b0 (SIGNOFF PASS),0.045,0.000,0.026,0,0,484909,56.3,28203
+054_top_signoff,2026-12-25 15:41,ECO and sign-off,-1.288,-2.461,0.000,0,,389642,23.5,19048
