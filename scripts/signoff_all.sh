@@ -5,6 +5,12 @@ cd "$(dirname "$0")/.."
 mkdir -p build/signoff_all
 rm -f build/signoff_all/*.status
 
+# magic, which the LVS check runs, stops without a writable home folder
+if [ -z "${HOME:-}" ] || [ ! -w "$HOME" ]; then
+  export HOME=$PWD/build/home
+  mkdir -p "$HOME"
+fi
+
 slice=build/cistus_slice/results/ihp-sg13g2/cistus_slice/eco
 top=build/cistus_flc/results/ihp-sg13g2/cistus_flc/eco
 
@@ -19,12 +25,13 @@ step() {
   return "$status"
 }
 
-# Slice to GDS, its views and its sign-off
+# Slice to GDS and its views; then the slice's sign-off runs beside the
+# top's build, which needs only the views
 step slice_build make slice-final slice-views
-step slice_signoff make slice-signoff
-
-# Top to GDS with the slice's views, and its sign-off
+step slice_signoff make slice-signoff &
+slice_signoff=$!
 step top_build make top-final
+wait "$slice_signoff"
 step top_signoff make top-signoff
 
 # The project's own checks
