@@ -124,14 +124,17 @@ Power
 
 The block has one supply and one ground (VDD and VSS). Both are brought in on
 TopMetal2 at six taps a rail, three on the north edge and three on the south
-edge, where the chip's core rails come down from the pad ring. TopMetal2 is
+edge, where the chip's core rails come down from the pad ring: on the
+outermost TopMetal2 pairs at x 986.7, 2,960.2 and 4,933.6 um, VSS at y 12.0
+and 1,141.5 um and VDD at y 34.0 and 1,163.5 um from the block's origin. The
+straps there are 16 um wide. TopMetal2 is
 used only for power, and signals inside the block stay on TopMetal1 and
 below, so the chip should route nothing over the block. Chip straps that meet
 the taps keep 5 um from any parallel TopMetal2 line where either is wider than
 5 um and they run side by side for more than 50 um.
 
 The static IR drop of the block is held to 2% a rail at 1.25 times the power
-of its virus workload, shared as 1.0% a level between the slice and the top.
+of its virus workload, shared as 0.8% a level between the slice and the top (1.6% in all).
 The drop from the pad ring to the taps is the chip's and is not included.
 The virus workload's power is reported in runs/.
 

@@ -419,12 +419,29 @@ Power grid
 The slice uses Metal1 followpin rails, horizontal Metal5 straps and vertical
 TopMetal1 straps. Over the SRAMs the Metal5 straps cross the macros' upright
 Metal4 supply pins and connect to them. The TopMetal1 straps are the slice's
-supply pins. The top adds TopMetal1 straps over its own rows and horizontal
-TopMetal2 straps across the die, which connect to the slices' TopMetal1 pins
-by TopVia2. The supply enters at three taps per rail on the north edge and
-three on the south edge, on TopMetal2, where the core rails come down from the
-pad ring. TopMetal2 lines wider than 5 um keep 5 um apart where they run side
-by side for more than 50 um, straps and rings included.
+supply pins: 10 um wide, VSS and VDD in turn every 30.7 um, and they run
+from the slice's south edge to its north edge. Their pitch of 61.4 um is a
+24th of the slice pitch at the top (the slice and a 20.16 um channel,
+1,473.6 um), so one pattern of top TopMetal1 straps of the same width lies
+on every slice's pins. The top's straps run over its own rows in the south
+strip and the north band and through the channels, and each one that lies on
+a slice pin is continued to the slice's edge, where it meets the pin
+(flow/cistus_flc/pdn_join.tcl): the slices' current comes in at both of
+their edges. Horizontal TopMetal2 pairs, 16 um a strap with 6 um between VSS
+and VDD, every 62.75 um, run across the whole die and connect to the top's
+TopMetal1 straps and to the slices' pins by TopVia2; the outermost pairs lie
+on the south and north edges of the core. The supply enters at three taps
+per rail on the north edge and three on the south edge, on those outermost
+pairs at a sixth, a half and five sixths of the die's width (VSS at y 12.0
+and 1,141.5 um, VDD at 34.0 and 1,163.5 um), where the core rails come down
+from the pad ring. TopMetal2 lines wider than 5 um keep 5 um apart where
+they run side by side for more than 50 um, straps and rings included.
+
+A first grid, run 054, had 2.2 um TopMetal1 straps at the top that stopped
+short of the slices, whose 3.2 um pins stopped 3.56 um inside their edges:
+the edge pairs reached the slices only through two channel straps, and the
+drop was 7.24% (VDD). runs/055_top_grid.rst has the cause and the figures of
+the grid above.
 
 The drop concentrates where current is densest: along the SRAM read-out
 edges, over the merge trees and where the clock tree bunches buffers at the

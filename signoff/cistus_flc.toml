@@ -99,7 +99,7 @@ mode = "func"
 workload = "test=virus"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal2", 986.7, 26.78], ["TopMetal2", 2960.2, 26.78], ["TopMetal2", 4933.6, 26.78],
-  ["TopMetal2", 986.7, 1164.69], ["TopMetal2", 2960.2, 1164.69], ["TopMetal2", 4933.6, 1164.69]]
-sources.VSS = [["TopMetal2", 986.7, 10.78], ["TopMetal2", 2960.2, 10.78], ["TopMetal2", 4933.6, 10.78],
-  ["TopMetal2", 986.7, 1148.69], ["TopMetal2", 2960.2, 1148.69], ["TopMetal2", 4933.6, 1148.69]]
+sources.VDD = [["TopMetal2", 986.7, 34.0], ["TopMetal2", 2960.2, 34.0], ["TopMetal2", 4933.6, 34.0],
+  ["TopMetal2", 986.7, 1163.5], ["TopMetal2", 2960.2, 1163.5], ["TopMetal2", 4933.6, 1163.5]]
+sources.VSS = [["TopMetal2", 986.7, 12.0], ["TopMetal2", 2960.2, 12.0], ["TopMetal2", 4933.6, 12.0],
+  ["TopMetal2", 986.7, 1141.5], ["TopMetal2", 2960.2, 1141.5], ["TopMetal2", 4933.6, 1141.5]]

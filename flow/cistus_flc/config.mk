@@ -62,6 +62,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/keepout.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_join.tcl
 
 # Placement
 export PLACE_DENSITY ?= 0.55

@@ -33,7 +33,7 @@ $(TOP_SLICE_PLACEHOLDER): flow/cistus_flc/slice_placeholder_lef.tcl flow/cistus_
 TOP_FLOW_DIR = flow/cistus_flc
 TOP_VERILOG := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TOP_SCRIPTS_synth = $(TOP_VERILOG) $(addprefix $(TOP_FLOW_DIR)/,config.mk synth.tcl flow.sdc) constraints/cistus_flc_func.sdc
-TOP_SCRIPTS_floorplan = $(addprefix $(TOP_FLOW_DIR)/,floorplan.tcl keepout.tcl pdn.tcl) \
+TOP_SCRIPTS_floorplan = $(addprefix $(TOP_FLOW_DIR)/,floorplan.tcl keepout.tcl pdn.tcl pdn_join.tcl) \
   flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/tracks.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS)
 TOP_SCRIPTS_place = $(addprefix $(TOP_FLOW_DIR)/,placement.tcl fence_release.tcl detail_place.tcl scan.tcl) \
   flow/lib/place.tcl flow/lib/scan.tcl

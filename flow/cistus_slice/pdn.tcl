@@ -12,12 +12,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cells
 # The TopMetal1 straps are the slice's supply pins, VSS and VDD in turn every
-# 30 um. The pin gaps have no rows, so a strap over a gap drops no via stack
-# into the pin channels.
+# 30.7 um. They repeat every 61.4 um, a 24th of the slice pitch at the top
+# (slice and channel, 1473.6 um), so the top's own straps continue them in
+# the south strip and the north band, and they run to the slice's edges,
+# where those straps meet them. At the top the slices' current runs on them
+# from both edges towards the middle of the slice, hence 10 um. The via
+# stacks down to the rows stay 6 cuts wide, so that the wide straps block no
+# more of Metal2 to Metal5 than the former 3.2 um straps. The pin gaps have
+# no rows, so a strap over a gap drops no via stack into the pin channels.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 60.0 -offset 28.4
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 61.4 -offset 28.4 -starts_with GROUND -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 6
 
 # SRAMs
 # Their supply pins run upright on Metal4 (VDD!, VDDARRAY!, VSS!), so Metal5

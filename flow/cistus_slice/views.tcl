@@ -27,7 +27,30 @@ write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corne
 # Clock insertion as the view gives it, for the notes to the top
 report_clock_latency -include_internal_latency
 
+# The slice's only TopMetal1 shapes are its supply straps, which are pins, so
+# the abstract keeps no TopMetal1 obstruction: the top's straps then meet
+# the pins at the slice's edges, and the top may route over the slice
+# between them.
+proc drop_obstruction_layer {lef layer} {
+  set in [open $lef]
+  set lines [split [read $in] "\n"]
+  close $in
+  set kept {}
+  set in_obs 0
+  set skip 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+    if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0; set skip 0 }
+    if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} { set skip [expr {$name eq $layer}] }
+    if {!$skip} { lappend kept $line }
+  }
+  set out [open $lef w]
+  puts -nonewline $out [join $kept "\n"]
+  close $out
+}
+
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+  drop_obstruction_layer $::env(VIEW_DIR)/$name.lef TopMetal1
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $::env(VIEW_DIR)/$name.v
 }
