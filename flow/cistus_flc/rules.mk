@@ -152,3 +152,21 @@ top-image:
 
 top-ir-map:
 	$(PYTHON_EXE) flow/lib/ir_map.py $(TOP_IR_CSV) doc/images/cistus_flc_ir_before.png 1.2 600
+
+# Drop estimate of the top's grid on a database from the floorplan onwards,
+# with the slices and buffer SRAMs at the power of the last sign-off runs
+# (flow/lib/ir_estimate.tcl); sign-off's ir check is the one that counts
+TOP_IR_DB ?= $(TOP_RESULTS)/2_floorplan.odb
+TOP_IR_SLICE_W ?= 0.0599434
+TOP_IR_SRAM_W ?= 0.0075
+top_ir_taps = $(shell $(PYTHON_EXE) -c "import tomllib; \
+  print(' '.join(f'{x} {y}' for _, x, y in tomllib.load(open('signoff/cistus_flc.toml', 'rb'))['power']['sources']['$(1)']))")
+.PHONY: top-ir-estimate
+top-ir-estimate:
+	mkdir -p $(TOP_SCRATCH)/ir_estimate
+	IR_DB=$(TOP_IR_DB) IR_OUT=$(TOP_SCRATCH)/ir_estimate \
+	  IR_POWER="$(foreach s,0 1 2 3,u_slice$(s) $(TOP_IR_SLICE_W)) $(foreach h,low high,u_packet_buffer.u_sram_$(h).u_macro $(TOP_IR_SRAM_W))" \
+	  IR_TAPS_VDD="$(call top_ir_taps,VDD)" IR_TAPS_VSS="$(call top_ir_taps,VSS)" \
+	  openroad -no_splash -threads $(TOP_CORES) -exit flow/lib/ir_estimate.tcl >$(TOP_SCRATCH)/ir_estimate/ir.log
+	grep -A8 "IR report" $(TOP_SCRATCH)/ir_estimate/ir.log | grep "Net  \|Worstcase IR\|Percentage"
+	grep -h "^u_slice" $(TOP_SCRATCH)/ir_estimate/*.voltage.csv
