@@ -160,10 +160,15 @@ slice-views:
 slice-signoff:
 	signoff run signoff/cistus_slice.toml -j $(SIGNOFF_CORES) --record --out $(SLICE_SIGNOFF)
 
-# IR drop of VDD over the virus window, from the last full sign-off run
+# IR drop of VDD over the virus window, from the last full sign-off run, as
+# doc/images/cistus_slice_ir_$(IR_MAP).png: "before" is the first pass, "after"
+# the grid of run 055
+IR_MAP ?= after
+# full scale of the colours: the 0.8% limit of a level
+IR_MAP_SCALE_MV ?= 9.6
 .PHONY: slice-ir-map
 slice-ir-map:
-	$(PYTHON_EXE) flow/lib/ir_map.py $(SLICE_SIGNOFF)/ir/VDD.voltage.csv doc/images/cistus_slice_ir_before.png 1.2 480
+	$(PYTHON_EXE) flow/lib/ir_map.py $(SLICE_SIGNOFF)/ir/VDD.voltage.csv doc/images/cistus_slice_ir_$(IR_MAP).png 1.2 480 $(IR_MAP_SCALE_MV)
 
 # Any other ORFS target of the slice, e.g. make slice-orfs TARGET=gui_place
 slice-orfs:

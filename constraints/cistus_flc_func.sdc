@@ -96,3 +96,12 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # and not hold-checked.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# The slices' reset
+# A slice's timing view carries no recovery arc from its rst_n pin, and the
+# slice meets recovery with rst_n arriving 3.0 ns after its registers' mean
+# clock (constraints/cistus_slice_func.sdc), which the top's own registers
+# share (doc/spec.rst, Clocking). So the path from the clk reset
+# synchronizer to the slices' rst_n pins is held to that budget here; it is
+# tighter than the clock relation that the views give.
+set_max_delay 3.0 -ignore_clock_latency -from [get_cells {u_clk_reset_sync.stages[1]*}] -to [get_pins {u_slice*/rst_n}]

@@ -151,7 +151,7 @@ top-image:
 	  doc/images/cistus_flc_layout.png $(TOP_LEFS)
 
 top-ir-map:
-	$(PYTHON_EXE) flow/lib/ir_map.py $(TOP_IR_CSV) doc/images/cistus_flc_ir_before.png 1.2 600
+	$(PYTHON_EXE) flow/lib/ir_map.py $(TOP_IR_CSV) doc/images/cistus_flc_ir_$(IR_MAP).png 1.2 600 $(IR_MAP_SCALE_MV)
 
 # Drop estimate of the top's grid on a database from the floorplan onwards,
 # with the slices and buffer SRAMs at the power of the last sign-off runs

@@ -22,6 +22,11 @@ source $::env(CISTUS_ROOT)/flow/cistus_slice/route.tcl
 set ::clock_tree_built 1
 read_sdc $::env(CISTUS_ROOT)/constraints/cistus_slice_flow.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# Placement estimates first, so that the nets that the repairs make or change
+# get wire estimates; without them the repairs size new drivers for no wire
+# (a sg13g2_buf_1 on 1.4 mm in the slice, run 055). The routed nets then take
+# sign-off's parasitics.
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
 set_dont_use $::env(DONT_USE_CELLS)
