@@ -36,11 +36,6 @@ set ::clock_tree_built 1
 read_sdc $::env(CISTUS_ROOT)/flow/cistus_flc/flow.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-# Placement estimates first, so that the nets that the repairs make or change
-# get wire estimates; without them the repairs size new drivers for no wire
-# (a sg13g2_buf_1 on 1.4 mm in the slice, run 055). The routed nets then take
-# sign-off's parasitics.
-estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
 set_dont_use $::env(DONT_USE_CELLS)
@@ -56,6 +51,13 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+# Global-route estimates first, so that the nets that the repairs make or
+# change get wires of their own; without them the repairs size new drivers
+# for no wire (a sg13g2_buf_1 on 1.4 mm in the slice, run 055). The routed
+# nets then take sign-off's parasitics again.
+estimate_parasitics -global_routing
+read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
 
 # Clock branches
 # The goals of flow/cistus_flc/clock.tcl, late arrivals at slow with the 5%

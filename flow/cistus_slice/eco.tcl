@@ -22,11 +22,6 @@ source $::env(CISTUS_ROOT)/flow/cistus_slice/route.tcl
 set ::clock_tree_built 1
 read_sdc $::env(CISTUS_ROOT)/constraints/cistus_slice_flow.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-# Placement estimates first, so that the nets that the repairs make or change
-# get wire estimates; without them the repairs size new drivers for no wire
-# (a sg13g2_buf_1 on 1.4 mm in the slice, run 055). The routed nets then take
-# sign-off's parasitics.
-estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
 set_dont_use $::env(DONT_USE_CELLS)
@@ -44,6 +39,13 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# Global-route estimates first, so that the nets that the repairs make or
+# change get wires of their own; without them the repairs size new drivers
+# for no wire (a sg13g2_buf_1 on 1.4 mm in the slice, run 055). The routed
+# nets then take sign-off's parasitics again.
+estimate_parasitics -global_routing
+read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
 
 cistus::buffer_loaded_outputs RM_IHPSG13_2P_256x32_c2_bm_bist 64 0.85 sg13g2_buf_4
 repair_design -cap_margin 15
