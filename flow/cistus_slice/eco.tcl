@@ -39,15 +39,16 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-# Global-route estimates first, so that the nets that the repairs make or
-# change get wires of their own; without them the repairs size new drivers
-# for no wire (a sg13g2_buf_1 on 1.4 mm in the slice, run 055). The routed
-# nets then take sign-off's parasitics again.
-estimate_parasitics -global_routing
-read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
 
 cistus::buffer_loaded_outputs RM_IHPSG13_2P_256x32_c2_bm_bist 64 0.85 sg13g2_buf_4
+# Placement estimates for every net, and sign-off's parasitics again for the
+# routed ones, so that the nets that the repairs make or change get wires of
+# their own; without them the repairs sized new drivers for no wire (a
+# sg13g2_buf_1 on 1.4 mm in the slice, run 055). The estimates come after
+# the buffers above, since insert_buffer stops once they are set.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
 repair_design -cap_margin 15
 # Extraction after the ECO's own reroute read the read-address paths up to
 # 0.14 ns worse than the ECO did from the parasitics before it (run 048).
