@@ -21,9 +21,14 @@ TOP_SLICE_GDS ?= $(wildcard $(TOP_SLICE_VIEWS)/6_final.gds)
 TOP_SLICE_DIE = $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/cistus_slice/config.mk WORK_HOME=$(TOP_SCRATCH) print-DIE_AREA
 
+# The base route stops after its third iteration: with the grid of run 055
+# the router stalled for over an hour in one tile of its fourth, and the
+# ECO's routing mends what the base leaves.
+TOP_ROUTE_ITERATIONS ?= 3
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
-  TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIBS="$(TOP_SLICE_LIBS)" TOP_SLICE_GDS="$(TOP_SLICE_GDS)"
+  TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIBS="$(TOP_SLICE_LIBS)" TOP_SLICE_GDS="$(TOP_SLICE_GDS)" \
+  DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS)
 
 $(TOP_SLICE_PLACEHOLDER): flow/cistus_flc/slice_placeholder_lef.tcl flow/cistus_slice/config.mk
 	mkdir -p $(dir $@)
