@@ -103,5 +103,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # clock (constraints/cistus_slice_func.sdc), which the top's own registers
 # share (doc/spec.rst, Clocking). So the path from the clk reset
 # synchronizer to the slices' rst_n pins is held to that budget here; it is
-# tighter than the clock relation that the views give.
-set_max_delay 3.0 -ignore_clock_latency -from [get_cells {u_clk_reset_sync.stages[1]*}] -to [get_pins {u_slice*/rst_n}]
+# tighter than the clock relation that the views give. Only that
+# synchronizer reaches the pins in operation; it is named by its clock, since
+# the SDC writer drops a register whose name holds brackets.
+set_max_delay 3.0 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_slice*/rst_n}]
