@@ -154,7 +154,10 @@ utl::info FLW 983 "[dict size $touched] nets rerouted"
 
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1
-if {[repair_antennas]} {
+# Antennas with a 20% margin, since sign-off's antenna check read a Metal2
+# net at a ratio of 219 that this repair had passed (run 055), and again
+# after each reroute, up to three rounds
+for {set round 0} {$round < 3 && [repair_antennas -ratio_margin 20]} {incr round} {
   detailed_route -droute_end_iter 64 -verbose 1
 }
 

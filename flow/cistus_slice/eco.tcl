@@ -51,8 +51,9 @@ read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
 repair_design -cap_margin 15
 # Extraction after the ECO's own reroute read the read-address paths up to
-# 0.14 ns worse than the ECO did from the parasitics before it (run 048).
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+# 0.14 ns worse than the ECO did from the parasitics before it (run 048),
+# and 0.145 ns worse in run 055.
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose
@@ -87,7 +88,10 @@ utl::info FLW 960 "[dict size $touched] nets rerouted"
 
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1
-if {[repair_antennas]} {
+# Antennas with a 20% margin, since sign-off's antenna check read a Metal2
+# net at a ratio of 219 that this repair had passed (run 055), and again
+# after each reroute, up to three rounds
+for {set round 0} {$round < 3 && [repair_antennas -ratio_margin 20]} {incr round} {
   detailed_route -droute_end_iter 64 -verbose 1
 }
 
