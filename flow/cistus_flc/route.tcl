@@ -7,11 +7,14 @@ source $::env(CISTUS_ROOT)/flow/lib/clock.tcl
 # the top, the rec_* buses to the merge fence and the slices' configuration
 # among them. With the shared adjustments (0.65, 0.5, 0.15, 0.15) the centre
 # of the band overflowed and long nets were pushed over the slices, where
-# no horizontal track is free. At 0.4, 0.2, 0.1 and 0.1 nothing overflows.
+# no horizontal track is free. At 0.4, 0.2, 0.1 and 0.1 nothing overflowed
+# until the slices' reset budget entered the constraints (run 055: 32
+# overflows, 20 of them on Metal3); at 0.4, 0.1, 0.1 and 0.05 the horizontal
+# layers keep a little more.
 set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment Metal5 0.05
 
 # The flow's constraints, read again with the tree built, so that repair at
 # global route sees their latest exceptions and the port delays that the
