@@ -47,4 +47,41 @@ each and no other cell drawing current:
    VSS         46.5 mV          1.35 mV
    ==========  ===============  ===============
 
-The sign-off figures of the rebuilt slice and top follow below.
+Slice
+-----
+
+The slice was built again with its new pins (placement, tree and routing
+unchanged in method). Its first ECO (055a) put a sg13g2_buf_1 on a 1.4 mm
+branch of the record interface's ready net, because the repairs saw no wire
+on nets that they made (EST-0027): sign-off read setup -0.877 ns on 263
+endpoints. With placement estimates for the nets that the repairs make and
+sign-off's parasitics for the routed ones (055b), setup was -0.039 ns on one
+SRAM read address, and sign-off's antenna check read one Metal2 net at a
+ratio of 219. With 0.2 ns of setup margin and antenna repair at a 20% margin
+(055c, ``flow/cistus_slice/eco.tcl``):
+
+.. table:: Slice, sign-off of run 055c (SIGNOFF PASS)
+
+   ================================  ================  ================
+   Figure                            Run 053           Run 055c
+   ================================  ================  ================
+   Setup, hold (ns)                  +0.045, +0.026    +0.107, +0.051
+   Clock insertion, skew (ns)        2.623, 0.277      2.666, 0.246
+   IR drop VDD, VSS at virus power   0.057%            0.07%, 0.10% (1.17 mV)
+   Power                             59.9 mW           60.1 mW
+   Placed cells                      28,203            28,230
+   DRC, LVS, antenna, gatesim        clean             clean
+   ================================  ================  ================
+
+Top
+---
+
+The top's first build on the new grid (055a) routed with no global-route
+overflow, but detailed routing stalled for over an hour in one tile of its
+fourth iteration and was stopped. The base route now stops after four
+iterations (``DETAILED_ROUTE_END_ITERATION`` 3 in ``flow/cistus_flc/rules.mk``)
+and the ECO's routing mends the rest. With the slices' reset budget in the
+constraints, global routing then overflowed by 32 (20 on Metal3), and the
+horizontal layers were given more room (``flow/cistus_flc/route.tcl``).
+The slice views of 055c were written while that build routed, and ORFS began
+the top again from its floorplan by the files' dates.
