@@ -21,9 +21,11 @@ TOP_SLICE_GDS ?= $(wildcard $(TOP_SLICE_VIEWS)/6_final.gds)
 TOP_SLICE_DIE = $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/cistus_slice/config.mk WORK_HOME=$(TOP_SCRATCH) print-DIE_AREA
 
-# The base route stops after four iterations (0 to 3): with the grid of run
-# 055 the router stalled for over an hour in one tile of its fourth, a
-# "guides tiles" pass, and the ECO's routing mends what the base leaves.
+# The base route stops after four iterations (0 to 3) and leaves what is
+# left to the ECO's routing, which runs up to 64. The first build of run 055
+# (no limit) stalled for over an hour in one tile of its iteration 3, a
+# "guides tiles" pass, and was stopped; the limit bounds the later passes,
+# not that one.
 TOP_ROUTE_ITERATIONS ?= 3
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
