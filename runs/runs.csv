@@ -52,4 +52,7 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells
 051_slice_eco,2026-12-25 13:51,ECO with output buffers and GDS,,,,0,0,484909,56.3,28203
 052_slice_signoff,2026-12-25 14:48,sign-off (SIGNOFF PASS),0.045,0.000,0.026,0,0,484909,56.3,28203
 053_slice_signoff,2026-12-25 15:18,sign-off at 48f59b0 (SIGNOFF PASS),0.045,0.000,0.026,0,0,484909,56.3,28203
-054_top_signoff,2026-12-25 15:41,ECO and sign-off,-1.288,-2.461,0.000,0,,389642,23.5,19048
+054_top_signoff,2026-12-25 15:41,ECO and sign-off (FAIL),-1.288,-2.461,met,0,not finished,389642,23.5,19048
+055a_slice_grid,2026-12-25 18:57,slice on the new grid: sign-off (FAIL),-0.877,-123.3,0.051,0,0,485278,,
+055b_slice_grid,2026-12-25 19:55,slice ECO with estimated new nets: sign-off (FAIL),-0.039,-0.039,0.051,0,0,,,
+055c_slice_grid,2026-12-25 21:03,slice ECO with margins: sign-off (SIGNOFF PASS),0.107,0.000,0.051,0,0,485381,,28230
