@@ -85,3 +85,35 @@ constraints, global routing then overflowed by 32 (20 on Metal3), and the
 horizontal layers were given more room (``flow/cistus_flc/route.tcl``).
 The slice views of 055c were written while that build routed, and ORFS began
 the top again from its floorplan by the files' dates.
+
+The ECO (``flow/cistus_flc/eco.tcl``) read the base's sign-off parasitics
+(setup -1.30 ns, hold -0.23 ns), tuned the clock branch heads (slice pins
+from 2.004, 2.014, 1.871 and 1.839 ns to 2.57, 2.58, 2.43 and 2.40 ns on its
+estimate), buffered SRAM read-out pins, repaired to +0.041 ns setup and
++0.053 ns hold on its estimates, rerouted 759 nets and routed to no
+violation.
+
+.. table:: Top, sign-off of run 055 (reports read while its DRC ran)
+
+   ================================  ================  ================
+   Figure                            Run 054           Run 055
+   ================================  ================  ================
+   IR drop VDD, VSS (278 mW)         7.24%, 5.55%      0.23%, 0.25%
+   Setup WNS slow (ns)               -1.29 (11)        -0.562 (5)
+   Hold                              met               met
+   Antenna                           1 net             clean
+   Clock-pin slew at typ             205 ps (2 pins)   met
+   Slice clock pins (make            2.488, 0.041      2.409, 0.166
+   clock-report): mean, spread
+   Flat timing setup                 -2.44 ns          -0.562 ns
+   LVS, equivalence, gate sim.       pass              pass
+   DRC                               not finished      running
+   ================================  ================  ================
+
+The three worst setup paths run from the packet buffer's ``write_valid``
+register through three gates, each driving 100 to 190 fF, to the write
+address: wires that the ECO's reroute left long, as in run 054, where
+rerouted nets grew from 1.7 to 6.6 mm. The ECO estimates only what its
+repairs make; nothing checks the rerouted lengths yet. The slice pins'
+spread comes from the slices' own branches (0.17 ns apart before the ECO),
+which the ECO does not tune.

@@ -14,14 +14,15 @@ two SRAMs for the packet buffer).
 
 The slice after placement (run 049). The slice is signed off: its full
 `signoff` run says **SIGNOFF PASS** (run 055c, with the supply grid of
-`6a6dbed` and the ECO of `dbce20c`). The top is **not signed off**: its last
-full sign-off run (054) was on the former grid, and the top is being built
-again on the new one. Its open items are listed below and in
-`signoff/pending`.
+`6a6dbed` and the ECO of `dbce20c`). The top is **not signed off**: on the
+new grid (run 055) its IR drop, antennas, hold, LVS, equivalence and gate
+simulation pass, setup misses by 0.56 ns on five paths, a few load, slew and
+fanout limits are missed, and its DRC was still running at this commit. Its
+open items are listed below and in `signoff/pending`.
 
 ![Routed top: four slices in a row on the south edge, the north band with the buffer SRAMs](doc/images/cistus_flc_layout.png)
 
-The routed top after its ECO (run 054, former grid).
+The routed top after its ECO (run 055).
 
 ## RTL freeze
 
@@ -36,8 +37,10 @@ Later commits change benches, flow, constraints and documents only. Coverage
 
 Layout figures come from the named run in `runs/`, all with the RTL of
 `c404f23`: the slice's from run 055c (flow of `dbce20c`, figures committed
-in `11305cf`), the top's from run 054 (commit `28f0e03`, placed and routed by
-the flow of `0bc6b7e`, on the former grid). Bench, coverage and mutant
+in `11305cf`), the top's from run 055 (flow of `e1af749`: the supply grid of
+`6a6dbed`, the ECO of `dbce20c` and the global-route setting of `e1af749`;
+sign-off's reports read while its DRC still ran), and the former grid's
+from run 054 (commit `28f0e03`). Bench, coverage and mutant
 figures come from run 055c and from `.ci/run` on a clean checkout of the
 commit that adds this README.
 
@@ -56,15 +59,17 @@ commit that adds this README.
 | Slice static IR drop at virus power | 0.8% | 0.07% VDD (0.88 mV), 0.10% VSS (1.17 mV), 60.1 mW | run 055c |
 | Slice DRC, LVS, routing, antennas, equivalence, gate simulation | clean | clean | run 055c |
 | Slice utilization (cells over core outside SRAMs) | 56% | 56.3% | `make check-layout`, run 051 |
-| Top sign-off | SIGNOFF PASS | **FAIL** on the former grid, every miss in `signoff/pending`; not yet run on the new grid | run 054 |
-| Setup, top, slow | 0 | **-1.29 ns** (11 endpoints: scan inputs, one configuration register into a slice, two gate enables) | run 054 |
-| Hold, top, slow and fast | 0 | met | run 054 |
-| Top clock: slice pins, own registers, flat skew | 2.4 ns (pins within 0.05), 5.1 ns, 0.8 ns | 2.488 ns (within 0.041), 5.167 ns, 0.493 ns | run 054, `make clock-report` |
-| Top static IR drop at virus power | 0.8% | **7.24%** VDD, **5.55%** VSS on the former grid; new grid, estimate with the slices and SRAMs only: 1.08 mV VDD, 1.35 mV VSS | run 054; `make top-ir-estimate`, run 055 |
-| TopMetal2 lines over 5 um wide, side by side over 50 um | 5 um apart | 6.0 um | `make check-layout`, run 054 |
+| Top sign-off | SIGNOFF PASS | **not signed off**: setup, electrical and (running) DRC, every miss in `signoff/pending` | run 055 |
+| Setup, top, slow | 0 | **-0.562 ns** (5 endpoints: three packet buffer write-address bits, one gate enable, one read-data bit); former grid -1.29 ns | run 055; run 054 |
+| Hold, top, slow and fast | 0 | met | run 055 |
+| Top clock: slice pins, own registers, flat skew | 2.4 ns (pins within 0.05), 5.1 ns, 0.8 ns | 2.409 ns (**spread 0.166**), 5.135 ns, 0.567 ns | run 055, `make clock-report` |
+| Top static IR drop at virus power | 0.8% | 0.23% VDD (2.74 mV), 0.25% VSS (2.95 mV) at 278 mW; former grid 7.24% and 5.55% | run 055; run 054 |
+| Top antennas, LVS, equivalence, gate simulation, power grid | clean | clean | run 055 |
+| TopMetal2 lines over 5 um wide, side by side over 50 um | 5 um apart | 6.0 um | `make check-layout`, run 055 |
 | Channels between slices | 20 um, 30 at most | 20.16 um | same |
-| Flat timing, both levels' netlists and SPEF | setup and hold met | **setup -2.44 ns** (reset recovery into the slices), hold +0.002 ns | `make flat-timing`, runs 053 and 054 |
-| Placed instances | about 17,000 a slice, 80,000 in all | 28,230 a slice (run 055c), 19,048 at the top, 131,968 in all | runs 055c, 054 |
+| Flat timing, both levels' netlists and SPEF | setup and hold met | **setup -0.562 ns** (the top's own write-address paths, two paths into a slice), hold +0.042 ns; reset recovery met (former: -2.44 ns) | `make flat-timing`, runs 055c and 055 |
+| Scan shift through every chain | all chains | slice 4, top 20, pass | `make scan-check`, `scan-check-top`, runs 055c and 055 |
+| Placed instances | about 17,000 a slice, 80,000 in all | 28,230 a slice, 19,143 at the top, 132,063 in all | `make check-layout`, runs 055c and 055 |
 | SRAMs | 18 | 18 | `make check-layout` |
 
 The slice is 1453.44 x 869.40 um and the top 5920.32 x 1175.58 um. Both instance
@@ -101,20 +106,22 @@ Closed:
   flat timing, layout), each shown failing on a broken input.
 
 Open:
-- The top on the new grid: being built again (run 055); sign-off, the IR
-  map "after" and the project's own checks on it are still to run. Run 054,
-  on the former grid, failed on setup (11 long paths into the slices and two
-  gate enables, after the ECO's reroute made detours of up to 4.6 mm), slew
-  and load on such nets, one antenna net, clock-pin slew at typical on two
-  pins and IR drop (7.24%, `doc/images/cistus_flc_ir_before.png`), each in
-  `signoff/pending`. Its DRC run did not finish. Since then the ECOs
-  estimate the wires of the nets that their repairs make, repair antennas
-  with a margin, and the top holds the slices' `rst_n` pins to the slices'
-  own budget (`constraints/cistus_flc_func.sdc`).
-- Flat timing misses setup by 2.44 ns on the reset recovery path from the
-  top's reset synchronizer into the slices' registers (runs 053 and 054). The
-  slices' timing views carry no recovery arc from `rst_n`, so the top was
-  not held to the slices' 3.0 ns budget; it is now, from run 055 on.
+- The top on the new grid (run 055, `runs/055_top_grid.rst`): setup -0.562
+  ns on five paths, the worst three from the packet buffer's `write_valid`,
+  whose register and gates drive 100 to 190 fF of wire that the ECO's
+  reroute left; load, slew and fanout misses on a few pins; the slice clock
+  pins 0.166 ns apart against 0.05 (the ECO tunes only the slices' common
+  branch head); DRC still running at this commit. Each stands in
+  `signoff/pending`. IR drop (0.23% and 0.25%), antennas and clock-pin slew
+  now pass, and the IR map "after" is `doc/images/cistus_flc_ir_after.png`.
+  The build folder's base stages of run 055 were partly rebuilt afterwards by
+  a make that saw the slice views' content change; the ECO'd database that
+  was signed off was kept, and a clean rebuild of the top is the next step.
+- Flat timing misses setup by 0.562 ns: the top's own write-address paths
+  above and two paths into `u_slice3` (-0.13 ns). The reset recovery into
+  the slices (-2.44 ns in runs 053 and 054) is met, since the top now holds
+  the slices' `rst_n` pins to the slices' own 3.0 ns budget, which their
+  timing views do not carry.
 - The slice can still break the ordering bound of `doc/interface.rst`
   (Order, third rule) in one pattern that no bench run covers: a channel
   draining a backlog while its pair partner writes a run every second cycle
@@ -125,11 +132,14 @@ Open:
 - Mutant survivors without a test that catches them: slice 19 and 99, top 19,
   95 and 104 (the pair's read turn, and a free-place case that no real reset
   reaches). The mutants checks pass.
-- `make signoff` from a clean checkout: a run on a clean clone of `22320a5`
-  (the former grid; 6 threads a step, 4 for sign-off) was still in the top's
-  DRC when this README was written; see `runs/` for its outcome. `make
-  signoff` gives the tools a home folder when HOME is unset, since magic's
-  extraction in the LVS check stops without one.
+- `make signoff` from a clean checkout has not yet finished end to end. A
+  run on a clean clone of `22320a5` (the former grid; 6 threads a step, 4 for
+  sign-off) built the slice and its views, signed the slice off (SIGNOFF
+  PASS), built the top with its ECO, and was in the top sign-off's DRC after
+  more than three and a half hours at this commit; its other checks had run
+  (its antenna check failed only on the pending row of run 054, which that
+  build did not need). `make signoff` gives the tools a home folder when HOME
+  is unset, since magic's extraction in the LVS check stops without one.
 
 ## Tools
 
