@@ -117,3 +117,26 @@ rerouted nets grew from 1.7 to 6.6 mm. The ECO estimates only what its
 repairs make; nothing checks the rerouted lengths yet. The slice pins'
 spread comes from the slices' own branches (0.17 ns apart before the ECO),
 which the ECO does not tune.
+
+Run 055d: the ECO again on the same base, now delaying the slices' early
+last buffers before tuning the common head (``cistus::delay_early_leaves``
+on the slice pins). Sign-off without DRC (``--only``, all layout checks):
+slack and electrical stand in their pending rows, the rest pass.
+
+.. table:: Top, run 055d against run 055
+
+   ================================  ================  ================
+   Figure                            Run 055           Run 055d
+   ================================  ================  ================
+   Setup WNS slow (ns), endpoints    -0.562, 5         -0.563, 5
+   Slice clock pins: mean, spread    2.409, 0.166      2.514, 0.053
+   Register insertion, flat skew     5.135, 0.567      5.134, 0.441
+   Electrical misses at slow         slew 1, load 6,   slew 1, load 3,
+                                     fanout 2 (55)     fanout 1 (9)
+   Flat timing setup (ns)            -0.562            -0.563
+   IR, antennas, LVS, gatesim        pass              pass
+   ================================  ================  ================
+
+The leaf delays brought the slices within 0.053 ns, but the head tune then
+left the mean at 2.514 ns, 0.114 ns above the plan: the head is tuned to the
+derated goal on the ECO's estimate, which reads lower than extraction.

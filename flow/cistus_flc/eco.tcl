@@ -92,6 +92,10 @@ proc cistus::branch_head {prefix first} {
 foreach pin $slice_pins {
   utl::info FLW 981 [format "before: %s late arrival %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
+# The slices' own branches reach their pins up to 0.17 ns apart (run 055:
+# 2.004, 2.014, 1.871 and 1.839 ns before the ECO), so the early pins get
+# delay ahead of their last buffer first, to lie within 0.05 ns.
+cistus::delay_early_leaves $slice_pins [expr {0.04 * $derate}] eco_clk_slice_leaf_delay
 cistus::tune_branch [cistus::branch_head clk_slice_delay clk_slice_trunk_0] $slice_pins [expr {2.4 * $derate}] 0.03 \
   [expr {$trunk_x + 30.0}] [expr {$port_y + 10.0}] eco_clk_slice_delay
 cistus::delay_early_leaves $register_pins [expr {0.45 * $derate}] eco_clk_leaf_delay

@@ -15,14 +15,15 @@ two SRAMs for the packet buffer).
 The slice after placement (run 049). The slice is signed off: its full
 `signoff` run says **SIGNOFF PASS** (run 055c, with the supply grid of
 `6a6dbed` and the ECO of `dbce20c`). The top is **not signed off**: on the
-new grid (run 055) its IR drop, antennas, hold, LVS, equivalence and gate
-simulation pass, setup misses by 0.56 ns on five paths, a few load, slew and
-fanout limits are missed, and its DRC was still running at this commit. Its
+new grid (runs 055 and 055d) its IR drop, antennas, hold, LVS, equivalence
+and gate simulation pass, setup misses by 0.56 ns on five paths, a few load,
+slew and fanout limits are missed, and its DRC has not finished. Its
 open items are listed below and in `signoff/pending`.
 
 ![Routed top: four slices in a row on the south edge, the north band with the buffer SRAMs](doc/images/cistus_flc_layout.png)
 
-The routed top after its ECO (run 055).
+The routed top after its ECO (run 055; run 055d differs by eight delay
+cells).
 
 ## RTL freeze
 
@@ -37,10 +38,10 @@ Later commits change benches, flow, constraints and documents only. Coverage
 
 Layout figures come from the named run in `runs/`, all with the RTL of
 `c404f23`: the slice's from run 055c (flow of `dbce20c`, figures committed
-in `11305cf`), the top's from run 055 (flow of `e1af749`: the supply grid of
-`6a6dbed`, the ECO of `dbce20c` and the global-route setting of `e1af749`;
-sign-off's reports read while its DRC still ran), and the former grid's
-from run 054 (commit `28f0e03`). Bench, coverage and mutant
+in `11305cf`), the top's from run 055d (the base of run 055, built by the
+flow of `e1af749`, and the ECO of the commit that adds this README; sign-off
+without DRC) or, where named, run 055 (same base, ECO of `dbce20c`, its DRC
+still running), and the former grid's from run 054 (commit `28f0e03`). Bench, coverage and mutant
 figures come from run 055c and from `.ci/run` on a clean checkout of the
 commit that adds this README.
 
@@ -59,17 +60,17 @@ commit that adds this README.
 | Slice static IR drop at virus power | 0.8% | 0.07% VDD (0.88 mV), 0.10% VSS (1.17 mV), 60.1 mW | run 055c |
 | Slice DRC, LVS, routing, antennas, equivalence, gate simulation | clean | clean | run 055c |
 | Slice utilization (cells over core outside SRAMs) | 56% | 56.3% | `make check-layout`, run 051 |
-| Top sign-off | SIGNOFF PASS | **not signed off**: setup, electrical and (running) DRC, every miss in `signoff/pending` | run 055 |
-| Setup, top, slow | 0 | **-0.562 ns** (5 endpoints: three packet buffer write-address bits, one gate enable, one read-data bit); former grid -1.29 ns | run 055; run 054 |
-| Hold, top, slow and fast | 0 | met | run 055 |
-| Top clock: slice pins, own registers, flat skew | 2.4 ns (pins within 0.05), 5.1 ns, 0.8 ns | 2.409 ns (**spread 0.166**), 5.135 ns, 0.567 ns | run 055, `make clock-report` |
-| Top static IR drop at virus power | 0.8% | 0.23% VDD (2.74 mV), 0.25% VSS (2.95 mV) at 278 mW; former grid 7.24% and 5.55% | run 055; run 054 |
-| Top antennas, LVS, equivalence, gate simulation, power grid | clean | clean | run 055 |
+| Top sign-off | SIGNOFF PASS | **not signed off**: setup, electrical and DRC (not finished), every miss in `signoff/pending` | runs 055d, 055 |
+| Setup, top, slow | 0 | **-0.563 ns** (5 endpoints: three packet buffer write-address bits, one gate enable, one read-data bit); former grid -1.29 ns | run 055d; run 054 |
+| Hold, top, slow and fast | 0 | met | run 055d |
+| Top clock: slice pins, own registers, flat skew | 2.4 ns within 0.1 (pins within 0.05), 5.1 ns, 0.8 ns | **2.514 ns**, **0.053 ns apart**, 5.134 ns, 0.441 ns (run 055: 2.409 ns, 0.166 ns apart) | run 055d, `make clock-report` |
+| Top static IR drop at virus power | 0.8% | 0.23% VDD (2.74 mV), 0.25% VSS (2.95 mV) at 278 mW (same in 055d); former grid 7.24% and 5.55% | runs 055, 055d; run 054 |
+| Top antennas, LVS, equivalence, gate simulation, power grid | clean | clean | run 055d |
 | TopMetal2 lines over 5 um wide, side by side over 50 um | 5 um apart | 6.0 um | `make check-layout`, run 055 |
 | Channels between slices | 20 um, 30 at most | 20.16 um | same |
-| Flat timing, both levels' netlists and SPEF | setup and hold met | **setup -0.562 ns** (the top's own write-address paths, two paths into a slice), hold +0.042 ns; reset recovery met (former: -2.44 ns) | `make flat-timing`, runs 055c and 055 |
-| Scan shift through every chain | all chains | slice 4, top 20, pass | `make scan-check`, `scan-check-top`, runs 055c and 055 |
-| Placed instances | about 17,000 a slice, 80,000 in all | 28,230 a slice, 19,143 at the top, 132,063 in all | `make check-layout`, runs 055c and 055 |
+| Flat timing, both levels' netlists and SPEF | setup and hold met | **setup -0.563 ns** (the top's own write-address paths, one path into a slice at -0.035 ns), hold +0.043 ns; reset recovery met (former: -2.44 ns) | `make flat-timing`, runs 055c and 055d |
+| Scan shift through every chain | all chains | slice 4, top 20, pass | `make scan-check`, `scan-check-top`, runs 055c, 055 and 055d |
+| Placed instances | about 17,000 a slice, 80,000 in all | 28,230 a slice, 19,042 at the top, 131,962 in all | `make check-layout`, runs 055c and 055d |
 | SRAMs | 18 | 18 | `make check-layout` |
 
 The slice is 1453.44 x 869.40 um and the top 5920.32 x 1175.58 um. Both instance
@@ -106,19 +107,21 @@ Closed:
   flat timing, layout), each shown failing on a broken input.
 
 Open:
-- The top on the new grid (run 055, `runs/055_top_grid.rst`): setup -0.562
-  ns on five paths, the worst three from the packet buffer's `write_valid`,
-  whose register and gates drive 100 to 190 fF of wire that the ECO's
-  reroute left; load, slew and fanout misses on a few pins; the slice clock
-  pins 0.166 ns apart against 0.05 (the ECO tunes only the slices' common
-  branch head); DRC still running at this commit. Each stands in
-  `signoff/pending`. IR drop (0.23% and 0.25%), antennas and clock-pin slew
-  now pass, and the IR map "after" is `doc/images/cistus_flc_ir_after.png`.
-  The build folder's base stages of run 055 were partly rebuilt afterwards by
-  a make that saw the slice views' content change; the ECO'd database that
-  was signed off was kept, and a clean rebuild of the top is the next step.
-- Flat timing misses setup by 0.562 ns: the top's own write-address paths
-  above and two paths into `u_slice3` (-0.13 ns). The reset recovery into
+- The top on the new grid (runs 055 and 055d, `runs/055_top_grid.rst`):
+  setup -0.563 ns on five paths, the worst three from the packet buffer's
+  `write_valid`, whose register and gates drive 100 to 190 fF of wire that
+  the ECO's reroute left; slew, load and fanout just over their limits on a
+  few pins; the slice clock pins at 2.514 ns and 0.053 ns apart (2.4 within
+  0.1, and 0.05), after the ECO delayed the two early slices' last buffers
+  (run 055: 2.409 ns and 0.166 ns apart); DRC not finished (the top's decks
+  take several hours each). Each stands in `signoff/pending`. IR drop (0.23%
+  and 0.25%), antennas and clock-pin slew pass, and the IR map "after" is
+  `doc/images/cistus_flc_ir_after.png` (run 055). The build folder's base
+  stages were partly rebuilt after run 055 by a make that saw the slice
+  views' content change; the ECO'd databases came from the kept base, and a
+  clean rebuild of the top is the next step.
+- Flat timing misses setup by 0.563 ns: the top's own write-address paths
+  above and one path into `u_slice3` (-0.035 ns). The reset recovery into
   the slices (-2.44 ns in runs 053 and 054) is met, since the top now holds
   the slices' `rst_n` pins to the slices' own 3.0 ns budget, which their
   timing views do not carry.
