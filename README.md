@@ -17,7 +17,8 @@ The slice after placement (run 049). The slice is signed off: its full
 `6a6dbed` and the ECO of `dbce20c`). The top is **not signed off**: on the
 new grid (runs 055 and 055d) its IR drop, antennas, hold, LVS, equivalence
 and gate simulation pass, setup misses by 0.56 ns on five paths, a few load,
-slew and fanout limits are missed, and its DRC has not finished. Its
+slew and fanout limits are missed, and its DRC has not finished on the new
+grid (it passed on the former grid's clean build, run 056). Its
 open items are listed below and in `signoff/pending`.
 
 ![Routed top: four slices in a row on the south edge, the north band with the buffer SRAMs](doc/images/cistus_flc_layout.png)
@@ -135,14 +136,15 @@ Open:
 - Mutant survivors without a test that catches them: slice 19 and 99, top 19,
   95 and 104 (the pair's read turn, and a free-place case that no real reset
   reaches). The mutants checks pass.
-- `make signoff` from a clean checkout has not yet finished end to end. A
-  run on a clean clone of `22320a5` (the former grid; 6 threads a step, 4 for
-  sign-off) built the slice and its views, signed the slice off (SIGNOFF
-  PASS), built the top with its ECO, and was in the top sign-off's DRC after
-  more than three and a half hours at this commit; its other checks had run
-  (its antenna check failed only on the pending row of run 054, which that
-  build did not need). `make signoff` gives the tools a home folder when HOME
-  is unset, since magic's extraction in the LVS check stops without one.
+- `make signoff` from a clean checkout ran to its end once, on a clean clone
+  of `22320a5` (the former grid; 6 threads a step, 4 for sign-off; 6.5
+  hours): "10 passed, 3 failed" (`runs/056_clean_signoff.rst`). The slice
+  was signed off (SIGNOFF PASS); the top's sign-off failed on a pending row
+  that that build did not need and kept its other misses open, and its DRC
+  passed (4.5 hours); the top's clock report and flat timing failed. It has
+  not yet run on the new grid. `make signoff` gives the tools a home folder
+  when HOME is unset, since magic's extraction in the LVS check stops
+  without one.
 
 ## Tools
 
