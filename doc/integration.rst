@@ -54,8 +54,8 @@ pin is on the east edge. Every pin is 0.2 x 0.8 um.
                                                      for each slice
    south   ``cycle_valid``, ``cycle_count``          x 2,950.56 to        Metal2 and
            between slices 1 and 2                    2,969.28             Metal4
-   north   ``stream_valid``, ``stream_ready``,       x 2,940.96 to        Metal2 and
-           ``stream_data``, in the gap between the   2,979.36             Metal4
+   north   ``stream_valid``, ``stream_ready``,       x 2,580.96 to        Metal2 and
+           ``stream_data``, in the gap between the   3,317.76             Metal4
            buffer SRAMs
    west    ``clk``, ``rst_n``, ``pclk``,             y 929.88 to          Metal3
            ``presetn``, ``test_mode``, ``scan_en``,  1,141.56, one pin

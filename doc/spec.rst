@@ -406,9 +406,15 @@ edge below its gap and pass straight up through the strip.
 A band of rows north of the slices holds the slice queues and top merge at the
 centre, the packetizer and packet buffer control below the buffer SRAMs, and
 the APB slave, register file and counters towards the west edge, where APB,
-clocks, resets and scan have their pins. The two buffer SRAMs sit side by
-side at the north edge, centred, at R0 with pins down and 40 um apart. The
-stream leaves through that gap to its pins on the north edge. The die was
+clocks, resets and scan have their pins. The two buffer SRAMs sit at the
+north edge, at R0 with pins down, 760 um apart and centred on the die. The
+slice queues and the top merge, one loop from the queues' head entries
+through the key comparison back to the queues' clock gate enables, stand in
+a fence of six strips in the gap between the SRAMs, 672 by 234 um, so that
+the loop spans about 0.9 mm. Under the SRAMs, where the band is 90 um high,
+the fence had run 1.7 mm along the die, and the loop missed its clock gate
+enables by 0.85 ns (run 058). The stream output registers sit in a strip of
+rows over the fence, beside their pins on the north edge of the gap. The die was
 estimated at about 5.92 x 0.98 mm with a slice 700 um high. With the slice of
 869.40 um it is 5,920.32 x 1,175.58 um (the 26.46 um strip, the slice and a
 272.16 um north band, with margins), run 050.

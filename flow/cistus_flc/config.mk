@@ -40,12 +40,15 @@ export CORNERS = slow fast
 # Floorplan
 # The die follows the slice's outline: four slices in a row, 20 um apart,
 # with a 19 um margin at each end, a strip of rows under them and a band of
-# rows and the buffer SRAMs above them.
+# rows and the buffer SRAMs above them. The SRAMs stand TOP_SRAM_GAP apart,
+# and the merge fence fills the band between them from the slices up to a
+# strip of TOP_STREAM_STRIP um under the north edge, where the stream
+# output registers sit beside their pins.
 export TOP_SLICE_GAP = 20.0
 export TOP_SOUTH_STRIP = 26.46
 export TOP_NORTH_BAND = 272.16
-export TOP_SRAM_GAP = 40.0
-export TOP_SRAM_STRIP = 30.24
+export TOP_SRAM_GAP = 760.0
+export TOP_STREAM_STRIP = 30.24
 TOP_SLICE_SIZE := $(shell awk '/^ *SIZE/ { print $$2, $$4; exit }' $(TOP_SLICE_LEF))
 TOP_CORE_SIZE := $(shell echo $(TOP_SLICE_SIZE) | awk '{ \
   pitch = 0.48 * int(($$1 + $(TOP_SLICE_GAP)) / 0.48 + 0.5); \

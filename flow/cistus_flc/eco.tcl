@@ -146,50 +146,105 @@ set touched [cistus::unroute_touched $before]
 cistus::route_eco
 cistus::report_eco_detours $routed_before $touched
 
-# Slice clock pins on extraction
+# Slice clock pins, loads and slews on extraction
 # The branch heads were tuned on the base's extraction, with estimates for
 # the nets that the ECO made, and the reroute then moved the slice pins by
-# up to 0.11 ns (run 055d: 2.514 ns mean). The routed database is extracted
-# here, the early slices get delay ahead of their last buffer, and the
-# head's first delay cell is resized, or one added, until the mean lies
-# within 0.02 ns of the goal. Only the nets of the changed cells are
-# rerouted, and the round repeats on the new extraction.
+# up to 0.11 ns (run 055d: 2.514 ns mean). The reroute also lengthens nets
+# after the load and slew repair above: in run 058 a repair buffer's net
+# read 336 fF and a merge register's 322 fF against 300, and a buffer SRAM
+# B_MEN pin 0.602 ns against 0.595. The routed database is extracted here;
+# the early slices get delay ahead of their last buffer, the head's first
+# delay cell is resized, or one added, until the mean lies within 0.02 ns of
+# the goal, and loads, slews and timing are repaired on the extraction,
+# loads and slews with a 10% margin. The setup repair above, on the base's
+# extraction with estimates for the nets that it made, read -0.151 ns where
+# sign-off then read -0.852 ns (run 058). Only the nets of the changed cells
+# are rerouted, and the round repeats on the new extraction, up to
+# last_round, which changes nothing. The fast corner keeps the base's
+# extraction, with estimates for the nets that the ECO made.
 set slice_goal [expr {2.4 * $derate}]
 set extracted $::env(ECO_OUT).rcx
 set round 0
+set last_round 3
 while 1 {
   write_db $extracted.odb
   exec env EXTRACT_ODB=$extracted.odb EXTRACT_SPEF=$extracted.spef \
     EXTRACT_TECH_LEF=$::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef EXTRACT_CAP_SCALE=1.12 \
     openroad -no_splash -threads 1 -exit $::env(CISTUS_ROOT)/flow/lib/extract.tcl >$extracted.log 2>@1
+  estimate_parasitics -placement
   read_spef -corner slow $extracted.spef
+  read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
   set arrivals [lmap pin $slice_pins {get_property $pin arrival_max_rise}]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / 4.0}]
   set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
   utl::info FLW 993 [format "extracted round %d: slice clock pins %s ns late, mean %.3f ns (goal %.3f), spread %.3f ns" \
     $round [join [lmap value $arrivals {format %.3f $value}] ", "] $mean $slice_goal $spread]
-  if {(abs($mean - $slice_goal) <= 0.02 && $spread <= 0.04 * $derate) || $round == 2} break
-  incr round
+  report_check_types -max_capacitance -max_slew -max_fanout -violators
+  set setup_slack [worst_slack -max]
+  set hold_slack [worst_slack -min]
+  utl::info FLW 996 [format "extracted round %d: worst setup slack %.3f ns (TNS %.3f ns) at slow, worst hold slack %.3f ns" \
+    $round $setup_slack [total_negative_slack -max] $hold_slack]
+  set clock_met [expr {abs($mean - $slice_goal) <= 0.02 && $spread <= 0.04 * $derate}]
 
   set placed [dict create]
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  if {$spread > 0.04 * $derate} {
-    cistus::delay_early_pins $slice_pins [expr {0.03 * $derate}] eco${round}_clk_slice_pin_delay
-  }
-  set arrival [cistus::trim_branch clk_slice_delay $slice_pins $slice_goal]
-  foreach prefix {eco_clk_slice_delay eco1_clk_slice_delay} {
-    if {abs($arrival - $slice_goal) > 0.02} {
-      set arrival [cistus::trim_branch $prefix $slice_pins $slice_goal]
+  set repaired 0
+  if {$round < $last_round} {
+    repair_design -cap_margin 10 -slew_margin 10
+    # Without buffer removal: on run 058's database the first move of this
+    # repair, with the routed nets in the incremental global route, stopped
+    # the ECO with GRT-0703 (no segment connects to the pin position).
+    if {$setup_slack < 0.0} {
+      repair_timing -setup -setup_margin 0.03 -skip_last_gasp -skip_buffer_removal
+    }
+    if {$hold_slack < 0.0} {
+      repair_timing -hold -hold_margin 0.05
+    }
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        incr repaired
+      }
     }
   }
-  if {$arrival < $slice_goal - 0.02} {
-    cistus::tune_branch [cistus::branch_head clk_slice_delay clk_slice_trunk_0] $slice_pins $slice_goal 0.02 \
-      [expr {$trunk_x + 30.0}] [expr {$port_y + 14.0}] eco${round}_clk_slice_delay
+  utl::info FLW 995 "extracted round $round: $repaired cells added, moved or resized by load, slew and timing repair"
+  if {($clock_met && !$repaired) || $round == $last_round} {
+    global_route -end_incremental
+    break
+  }
+  incr round
+
+  if {!$clock_met} {
+    if {$spread > 0.04 * $derate} {
+      cistus::delay_early_pins $slice_pins [expr {0.03 * $derate}] eco${round}_clk_slice_pin_delay
+    }
+    set arrival [cistus::trim_branch clk_slice_delay $slice_pins $slice_goal]
+    foreach prefix {eco_clk_slice_delay eco1_clk_slice_delay eco2_clk_slice_delay} {
+      if {abs($arrival - $slice_goal) > 0.02} {
+        set arrival [cistus::trim_branch $prefix $slice_pins $slice_goal]
+      }
+    }
+    if {$arrival < $slice_goal - 0.02} {
+      cistus::tune_branch [cistus::branch_head clk_slice_delay clk_slice_trunk_0] $slice_pins $slice_goal 0.02 \
+        [expr {$trunk_x + 30.0}] [expr {$port_y + 14.0}] eco${round}_clk_slice_delay
+    }
   }
   cistus::legalize_new $placed
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      incr changed
+    }
+  }
+  if {!$changed} {
+    utl::info FLW 997 "extracted round $round: the clock branches take no further step, nothing to reroute"
+    global_route -end_incremental
+    break
+  }
   set touched [cistus::unroute_touched $placed 0]
   utl::info FLW 994 "extracted round $round: [lsort [dict keys $touched]]"
   cistus::route_eco

@@ -31,8 +31,9 @@ foreach slice $slices {
 }
 
 # Packet buffer SRAMs
-# Side by side against the north edge of the core and centred on it, at R0
-# so that their pins face the packetizer below. The low word is the western one.
+# Against the north edge of the core, TOP_SRAM_GAP apart and centred on it,
+# at R0 so that their pins face the packetizer below. The low word is the
+# western one. The gap between them holds the merge fence (below).
 set srams [cistus::instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
 set sram_low [lsearch -all -inline -glob [lmap sram $srams {$sram getName}] *sram_low*]
 set sram_high [lsearch -all -inline -glob [lmap sram $srams {$sram getName}] *sram_high*]
@@ -184,20 +185,27 @@ dict for {inst -} $members {
   set fenced_area [expr {$fenced_area + [cistus::um [$master getWidth]] * [cistus::um [$master getHeight]]}]
 }
 
-# Strips of fence_strip um with fence_channel um between them, filled to
-# fence_density, centred under the buffer SRAMs. The fence stops
-# TOP_SRAM_STRIP um below the SRAMs' halo. With the fence up to the halo
-# (run 055), the packet buffer's address counter, the stream registers and
-# the stream output buffers found no room near the SRAM pins and were
-# placed at the fence's ends and in its channels: the write-address carry
-# chain spread over 2 mm (-0.56 ns) and three stream output buffers drove
-# 900 um of wire to their pins (307 fF against 300).
+# Strips of fence_strip um with fence_channel um between them, across the
+# gap between the buffer SRAMs, fence_margin um clear of their halos, and
+# from the slices up to TOP_STREAM_STRIP um under the north edge of the
+# core. In the band under the SRAMs (run 058), 90 um high, the fence ran
+# 1.7 mm along the die, and the merge loop's wires across it (up to 162 fF
+# on one net) left its clock gate enables 0.85 ns short. Between the SRAMs
+# the band has its full height, and the loop spans about 0.7 mm.
 set fence_strip 96.0
 set fence_channel 19.2
-set fence_density 0.7
+set fence_margin 12.0
+set fence_density_limit 0.75
 set band_low [expr {$core_lly + $row_height * ceil(($slice_lly + $slice_height + 6.0 - $core_lly) / $row_height)}]
-set band_high [expr {$core_lly + $row_height * floor(($sram_lly - 6.0 - $::env(TOP_SRAM_STRIP) - $core_lly) / $row_height)}]
-set strip_count [expr {int(ceil($fenced_area / $fence_density / ($band_high - $band_low) / $fence_strip))}]
+set band_high [expr {$core_lly + $row_height * floor(($core_ury - $::env(TOP_STREAM_STRIP) - $core_lly) / $row_height)}]
+set gap_low [expr {$low_llx + $sram_width + 6.0 + $fence_margin}]
+set gap_high [expr {$high_llx - 6.0 - $fence_margin}]
+set strip_count [expr {int(floor(($gap_high - $gap_low + $fence_channel) / ($fence_strip + $fence_channel)))}]
+set fence_density [expr {$fenced_area / ($strip_count * $fence_strip * ($band_high - $band_low))}]
+if {$strip_count < 1 || $fence_density > $fence_density_limit} {
+  utl::error FLW 928 "merge fence: [format %.0f $fenced_area] um2 of cells in $strip_count strips between the\
+    SRAMs is a density of [format %.2f $fence_density], above $fence_density_limit: widen TOP_SRAM_GAP"
+}
 set fence_width [expr {$strip_count * $fence_strip + ($strip_count - 1) * $fence_channel}]
 set fence_low [expr {$site_width * round(($centre - $fence_width / 2.0) / $site_width)}]
 set dbu [cistus::dbu]
@@ -214,4 +222,5 @@ dict for {inst -} $members {
 }
 utl::info FLW 926 "merge fence: $named named and [expr {[dict size $members] - $named}] cone cells,\
   [format %.0f $fenced_area] um2 in $strip_count strips from x [format %.2f $fence_low] to\
-  [format %.2f [expr {$fence_low + $fence_width}]], y [format %.2f $band_low] to [format %.2f $band_high]"
+  [format %.2f [expr {$fence_low + $fence_width}]], y [format %.2f $band_low] to [format %.2f $band_high],\
+  density [format %.2f $fence_density]"
