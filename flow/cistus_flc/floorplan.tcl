@@ -47,6 +47,59 @@ set sram_height [cistus::um [$sram_master getHeight]]
 set centre [expr {($core_llx + $core_urx) / 2.0}]
 set low_llx [expr {$site_width * round(($centre - $::env(TOP_SRAM_GAP) / 2.0 - $sram_width) / $site_width)}]
 set high_llx [expr {$site_width * round(($low_llx + $sram_width + $::env(TOP_SRAM_GAP)) / $site_width)}]
+
+# The top's TopMetal1 straps continue the slices' supply pins across the
+# north band (flow/cistus_flc/pdn.tcl). A strap across an SRAM's edge takes
+# both the SRAM grid's Metal5 stripes and the via stacks of the rows that
+# start 6 um from the SRAM, and sign-off found a clipped TopVia1 and a Metal5
+# notch there (build 059: SRAM edge at x 4,043.15, strap from 4,041.28). So
+# each SRAM moves by less than a strap period, on the site grid, until no
+# strap crosses either of its edges from 1 um inside to 8 um outside.
+set pins {}
+foreach mterm [$slice_master getMTerms] {
+  if {[$mterm getName] ni {VDD VSS}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "TopMetal1" && [$box getDY] > [$box getDX]} {
+        lappend pins [list [cistus::um [$box xMin]] [cistus::um [$box xMax]]]
+      }
+    }
+  }
+}
+set pins [lsort -real -index 0 $pins]
+set strap_low [expr {$slice_llx + [lindex $pins 0 0]}]
+set strap_width [expr {[lindex $pins 0 1] - [lindex $pins 0 0]}]
+set strap_period [expr {[lindex $pins 1 0] - [lindex $pins 0 0]}]
+proc cistus::strap_crosses {low high strap_low strap_width strap_period} {
+  set first [expr {int(floor(($low - $strap_low - $strap_width) / $strap_period))}]
+  for {set index $first} {$strap_low + $index * $strap_period <= $high} {incr index} {
+    set start [expr {$strap_low + $index * $strap_period}]
+    if {$start + $strap_width >= $low && $start <= $high} {
+      return 1
+    }
+  }
+  return 0
+}
+set placed_llx {}
+foreach llx [list $low_llx $high_llx] {
+  set found ""
+  for {set step 0} {$step * $site_width <= $strap_period && $found eq ""} {incr step} {
+    foreach shift [list [expr {$step * $site_width}] [expr {-$step * $site_width}]] {
+      set x [expr {$llx + $shift}]
+      if {![cistus::strap_crosses [expr {$x - 8.0}] [expr {$x + 1.0}] $strap_low $strap_width $strap_period]
+          && ![cistus::strap_crosses [expr {$x + $sram_width - 1.0}] [expr {$x + $sram_width + 8.0}] $strap_low $strap_width $strap_period]} {
+        set found $x
+        break
+      }
+    }
+  }
+  if {$found eq ""} {
+    utl::error FLW 929 "no place within a strap period of x [format %.2f $llx] keeps the straps off the SRAM's edges"
+  }
+  utl::info FLW 934 [format "buffer SRAM at x %.2f (moved %.2f um off the straps)" $found [expr {$found - $llx}]]
+  lappend placed_llx $found
+}
+lassign $placed_llx low_llx high_llx
 set sram_lly [expr {$core_ury - $sram_height}]
 if {$sram_lly < $slice_lly + $slice_height + 12.0} {
   utl::error FLW 924 "the buffer SRAMs at y [format %.2f $sram_lly] leave no band of rows above the slices"
