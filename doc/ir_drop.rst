@@ -5,9 +5,9 @@ Static IR drop
    figures in the tables below come from that run's sign-off folder.
 
 .. |slice before| replace:: run 052
-.. |slice after| replace:: run 058
+.. |slice after| replace:: run 060
 .. |top before| replace:: run 056
-.. |top after| replace:: run 058
+.. |top after| replace:: run 060
 
 Both levels draw their supply from TopMetal1 down to the Metal1 rails. A
 slice exports its TopMetal1 straps as its supply pins, and the top continues
@@ -20,7 +20,7 @@ power, shared between the levels, so each level is signed off at 0.8% of
 Sign-off's ``ir`` check solves each net over the virus window. The slice is
 fed at its TopMetal1 pins, which it takes as ideal. The top is fed at its
 six taps a rail and counts each slice as one block at the power of the slice's
-own run (59.9 mW in |slice before|, 60.1 mW in |slice after|), 278 mW in all.
+own run (59.9 mW in |slice before|, 60.1 mW in |slice after|), 277 mW in all.
 The check writes ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` (one row
 for each supply terminal of each instance) and the current of every grid
 segment beside them, and every figure on this page is read from those files.
@@ -36,10 +36,16 @@ segment beside them, and every figure on this page is read from those files.
 
 Run 054 was the top's first sign-off on the first grid (7.24% and 5.55%). Its
 current table gave the cause, but its voltage files were not kept, so the top
-before the change is shown with run 056, a clean build of the same grid
-(7.23% and 5.55%). Run 058 is a clean run of ``make signoff`` at both levels.
-Its top's rows are cut into pieces of about 195 um, and the Metal1 rails follow
-them with 1.92 um between pieces. The rest of the grid is that of ``6a6dbed``.
+before the change is shown with run 056, a clean build of the same grid (7.23%
+and 5.55%). Run 060 is a clean run of ``make signoff`` at both levels. Its
+slice came out identical to run 058's, layout and voltage files alike. Its top
+has the two buffer SRAMs about 750 um apart at the north edge, at x 1,879.68
+and 3,330.24 um (run 058 had them 40 um apart, centred). The merge fence, with
+the slice queues and the top merge, fills the gap between them at the band's
+full height, and the packetizer and the packet buffer logic sit in the band
+under each SRAM. The top's rows, in the gap too, are cut into pieces of about
+195 um, and the Metal1 rails follow them with 1.92 um between pieces. The rest
+of the grid is that of ``6a6dbed``.
 
 Reading the maps
 ----------------
@@ -134,53 +140,81 @@ TopMetal1 straps in the channels at x 1,491.64 and 4,440.04 um, 55 mA each.
 The strip and the band at the ends of those two straps came next.
 
 After the change the map is nearly flat. The worst six places on each rail lie
-within 0.42 mV (VDD) and 0.09 mV (VSS) of the worst, all in the top's own logic
-in the north band, where the merge's slice queues, the packet buffer and
-stream control and the clock tree's branch buffers are densest. Three of the
-VDD places lie just below the read-out edge of the east buffer SRAM. The
-slices' terminals read less than the top's own cells. The two middle slices
-read 0.2 to 0.4 mV more than the outer two, most likely because they share
-the centre taps with the merge and the buffer SRAMs.
+within 0.37 mV (VDD) and 0.63 mV (VSS) of the worst, all in the top's own logic
+along the buffer SRAMs' read-out edges (within 25 um) or in the merge fence
+between them, where the packet buffer's registers, the hold cells on the SRAM
+inputs and the clock tree's largest buffers are densest. The slices' terminals
+read less than the top's own cells. The two middle slices, which have the SRAMs
+and the fence above them, read 0.2 to 0.5 mV more than the outer two.
 
-Both worst cells sit at the west end of a Metal1 rail piece, 45 um (VDD) and
-28 um (VSS) from the piece's first via stack, so they draw their current from
-one side only. Run 055, on the same grid with whole rails and another
-placement, read 2.74 mV and 2.95 mV. The cut rails are the likely cause of
-the 0.67 mV (VDD) and 0.23 mV (VSS) rise, but no run separates them from the
-placement.
+Moving the buffer SRAMs apart moved the band's drop with them. In run 058 they
+stood on either side of the north edge's centre taps (x 2,960.2 um), which gave
+34.2 mA (VDD) and 35.1 mA (VSS). Now the fence stands under those taps, which
+give 29.4 mA a rail, and the SRAMs' terminals, about 730 um from them, rose
+from 1.65 to 1.83 mV to 2.00 to 2.10 mV (VDD) and from 1.66 and 1.72 mV to 2.04
+and 2.07 mV (VSS). Averaged over 200 um columns, the band reads 2.0 to 2.4 mV
+under the SRAMs in both runs, and 1.5 to 1.7 mV in the fence, where the SRAMs'
+inner halves read 2.0 to 2.1 mV before. The worst spots followed the packet
+buffer logic to the new read-out edges, except the worst VDD cell, which is in
+the fence.
+
+Each of the top's own worst spots in the table below lies between the end of a
+Metal1 rail piece and the piece's first or last via stack, 34 to 53 um from
+that stack, so it draws its current from one side only. A piece draws only
+through its own stacks, about 14 ohm each from Metal1 to TopMetal1 (four via
+levels of six cuts at 20 ohm a cut, and TopVia1). The VSS piece at y 1,024.4 um
+under the east SRAM carries 263 uW: the packet buffer's registers, the hold
+cells on the SRAM inputs and five clock buffers of 28 to 44 uW, the largest two
+at its east end. Its three stacks carry 66 to 84 uA each, against 5 to 9 uA on
+the next piece, so its cells read 2.9 to 3.2 mV at the stacks, where the next
+piece reads 2.1 mV, and 3.67 mV at the east end. On VDD,
+``clkbuf_3_5_2_clk_regs`` draws 87 of its piece's 91 uW, 17 um east of its last
+stack, and the cells from it to the piece's end read 3.42 mV against 2.51 mV at
+the stack. Run 058's heaviest VSS pieces along the old read-out edges carried
+as much (262 and 258 uW) and read 3.09 and 3.12 mV. Run 055, on the same grid
+with whole rails and another placement, read 2.74 mV and 2.95 mV, so the cut
+rails likely account for part of the rise since then, but no run separates them
+from the placement.
 
 .. table:: Worst spots of the top (die coordinates, um; slices span y 30.2 to 899.6)
 
    ============  ====  =======  ============  ===============================================
    Run           Rail  Drop     Where         What
    ============  ====  =======  ============  ===============================================
-   |top after|   VDD   3.418    (3356, 1021)  clock of the packetizer's write-behind register
-                                              (``delaybuf_6_clk``,
-                                              ``clkbuf_2_2__f_u_packetizer.held_clk_split2``)
-                                              and the stream skid buffer's clock buffers,
-                                              14 um below the read-out edge of the east
-                                              buffer SRAM (3.184 and 3.086 mV further east
-                                              along that edge)
-   |top after|   VDD   3.062    (2165, 998)   ``clkbuf_1_1_0_u_packetizer.held_clk`` and the
-                                              top merge's queue of slice 0, 72 um west of
-                                              the west buffer SRAM
-   |top after|   VDD   3.037    (3313, 967)   top merge's queue of slice 3 (``g_queue[3]``)
-                                              with ``clkbuf_leaf_20_clk``, 68 um above
-                                              slice 2
-   |top after|   VDD   1.52     slice         slices' terminals: 1.664, 1.949, 1.940, 1.522
-                       to 1.95  centres       (``u_slice0`` to ``u_slice3``)
-   |top after|   VSS   3.182    (3159, 964)   clock buffer pair ``clkbuf_3_6_1_clk_regs``
-                                              and ``clkbuf_3_7_1_clk_regs`` among the top's
-                                              own logic, 65 um above slice 2
-   |top after|   VSS   3.171    (1561, 941)   register file (overflow flags, channel
-                                              enables) with ``clkbuf_3_0_2_clk_regs``,
-                                              41 um above slice 1, 64 um from its west end
-   |top after|   VSS   3.156    (3342, 1024)  stream output clock (``clkbuf_leaf_18_clk``,
-                                              ``clkbuf_1_1_0_u_stream_out.output_clk_split1``),
-                                              11 um below the read-out edge of the east
-                                              buffer SRAM
-   |top after|   VSS   1.63     slice         slices' terminals: 1.631, 1.859, 1.918, 1.665
-                       to 1.92  centres
+   |top after|   VDD   3.421    (3148, 975)   slice 2's queue (``g_queue[2]``) in the merge
+                                              fence with ``clkbuf_3_5_2_clk_regs``, 75 um
+                                              above slice 2, at the east end of a rail piece,
+                                              53 um past its last stack
+   |top after|   VDD   3.156    (2369, 1021)  ``clk_sram_trunk_4`` and the packetizer's
+                                              write-behind register, 14 um below the
+                                              read-out edge of the west buffer SRAM, 50 um
+                                              before its rail piece's first stack
+   |top after|   VDD   3.145    (3355, 1028)  packet buffer's write and capture clock buffers
+                                              (``clkbuf_0_u_packet_buffer.u_write_gate.gated_clk_split2``)
+                                              and a read register, 7 um below the read-out
+                                              edge of the east buffer SRAM, 46 um before its
+                                              rail piece's first stack
+   |top after|   VDD   1.54     slice         slices' terminals: 1.701, 2.009, 1.975, 1.542
+                       to 2.01  centres       (``u_slice0`` to ``u_slice3``)
+   |top after|   VSS   3.668    (3543, 1025)  ``clkbuf_leaf_31_clk``, ``delaybuf_13_clk``
+                                              and hold cells on the SRAM inputs, 10 um below
+                                              the read-out edge of the east buffer SRAM, at
+                                              the east end of a rail piece, 50 um past its
+                                              last stack (3.135 mV at (3482, 1024) on the
+                                              same piece)
+   |top after|   VSS   3.279    (2545, 1024)  packet buffer's write register (``write_beat``)
+                                              and hold cells on the SRAM inputs, 11 um below
+                                              the read-out edge of the west buffer SRAM,
+                                              34 um past its rail piece's last stack
+                                              (3.229 mV at (2484, 1024) on the same piece,
+                                              with ``clkbuf_3_6_1_clk``)
+   |top after|   VSS   3.037    (3756, 1010)  packet buffer's capture clock
+                                              (``clkbuf_0_u_packet_buffer.capture_clk_split3``)
+                                              and read registers, 25 um below the read-out
+                                              edge of the east buffer SRAM, 45 um before its
+                                              rail piece's first stack
+   |top after|   VSS   1.67     slice         slices' terminals: 1.670, 1.919, 1.967, 1.697
+                       to 1.97  centres
    |top before|  VDD   86.8     slice         slices' terminals: 86.56, 86.69, 86.69, 86.80
                                 centres
    |top before|  VDD   31.2     (1490, 23)    south strip at the channel strap x 1,491.64
@@ -205,7 +239,7 @@ with the first grid and 1.08 mV and 1.35 mV with the new one.
 No clock buffer was moved, split or resized for IR drop. The slice's tree was
 built again by the same script, and the clock changes at the top came from
 its ECO for insertion delay and hold. The clock-buffer clusters above read
-at most 3.4 mV at the top and 1.2 mV in the slice, under 36% of the limit.
+at most 3.7 mV at the top and 1.2 mV in the slice, under 39% of the limit.
 
 .. list-table:: Slice, |slice before| to |slice after|
    :header-rows: 1
@@ -255,15 +289,15 @@ at most 3.4 mV at the top and 1.2 mV in the slice, under 36% of the limit.
    * - TopMetal1 straps (``flow/cistus_flc/pdn.tcl``)
      - 2.2 um every 75.6 um a net, over the top's rows only, stopping at the slices' halos
      - 10 um every 61.4 um a net, set on the slices' pins, through the south strip, the channels and the north band
-     - south strip 31.2, 37.0 to 2.32, 2.22 mV; north band 27.2, 24.5 to 3.42, 3.18 mV
+     - south strip 31.2, 37.0 to 2.40, 2.23 mV; north band 27.2, 24.5 to 3.42, 3.67 mV
    * - TopMetal1 joins to the slices' pins (``flow/cistus_flc/pdn_join.tcl``)
      - none, so the slices' current took the two channel straps (55 mA each)
      - 376 (184 VDD, 192 VSS), at both ends of every pin, on the slices' south and north edges
-     - slices' terminals 86.8, 66.6 to 1.95, 1.92 mV; largest TopMetal1 current 55 to 8.8 mA (VDD)
+     - slices' terminals 86.8, 66.6 to 2.01, 1.97 mV; largest TopMetal1 current 55 to 9.0 mA (VDD)
    * - TopMetal2 pairs
      - 20 pairs of 10 um straps, 6 um apart, every 59.89 um
      - 19 pairs of 16 um straps, 6 um apart, every 62.75 um
-     - largest TopMetal2 current 33.5 to 28.9 mA (VDD)
+     - largest TopMetal2 current 33.5 to 29.5 mA (VDD)
    * - TopVia2 to the slices' pins
      - 1,344 vias a net, 5 cuts each (6,720 cuts)
      - 1,330 VDD and 1,344 VSS vias, 52,280 and 53,760 cuts
@@ -274,7 +308,7 @@ at most 3.4 mV at the top and 1.2 mV in the slice, under 36% of the limit.
      - strip and band, together with the straps
    * - Via stacks from Metal1 to TopMetal1
      - 2,662 VDD and 2,641 VSS stacks, 5 cuts wide (the 2.2 um strap)
-     - 3,287 and 3,249 stacks, 6 cuts wide (19 of each net narrower), on rails cut into pieces of about 195 um
+     - 3,344 and 3,306 stacks, 6 cuts wide (19 VDD and 38 VSS narrower), on rails cut into pieces of about 195 um
      - the top's own cells, together with the straps
    * - Taps, six a rail at x 986.7, 2,960.2 and 4,933.6 um
      - VDD at y 26.78 and 1,164.69 um, VSS at 10.78 and 1,148.69 um
@@ -287,7 +321,7 @@ at most 3.4 mV at the top and 1.2 mV in the slice, under 36% of the limit.
    * - Total
      -
      -
-     - 86.8, 66.6 to 3.42, 3.18 mV (7.23%, 5.55% to 0.28%, 0.27%)
+     - 86.8, 66.6 to 3.42, 3.67 mV (7.23%, 5.55% to 0.29%, 0.31%)
 
 Counts of vias and straps are taken from the sign-off databases of the runs
 named (``layout/final.odb``). The currents are the largest single segments in
@@ -313,17 +347,17 @@ in ``tests/cases/ir_combined_bad/``.
    ==========  ====  ===========  ===========  =====  ===========  ========
    Slice       Rail  Top at pins  Slice worst  Sum    Times 1.25   Of 24 mV
    ==========  ====  ===========  ===========  =====  ===========  ========
-   u_slice0    VDD   1.664        0.881        2.545  3.181        13.3%
-   u_slice1    VDD   1.949        0.881        2.830  3.537        14.7%
-   u_slice2    VDD   1.940        0.881        2.821  3.526        14.7%
-   u_slice3    VDD   1.522        0.881        2.403  3.004        12.5%
-   u_slice0    VSS   1.631        1.170        2.801  3.501        14.6%
-   u_slice1    VSS   1.859        1.170        3.029  3.786        15.8%
-   u_slice2    VSS   1.918        1.170        3.088  3.860        16.1%
-   u_slice3    VSS   1.665        1.170        2.835  3.544        14.8%
+   u_slice0    VDD   1.701        0.881        2.582  3.227        13.4%
+   u_slice1    VDD   2.009        0.881        2.890  3.612        15.1%
+   u_slice2    VDD   1.975        0.881        2.856  3.570        14.9%
+   u_slice3    VDD   1.542        0.881        2.423  3.029        12.6%
+   u_slice0    VSS   1.670        1.170        2.840  3.550        14.8%
+   u_slice1    VSS   1.919        1.170        3.089  3.861        16.1%
+   u_slice2    VSS   1.967        1.170        3.137  3.921        16.3%
+   u_slice3    VSS   1.697        1.170        2.867  3.584        14.9%
    ==========  ====  ===========  ===========  =====  ===========  ========
 
-The worst is 3.86 mV (0.32%) on VSS at ``u_slice2``. With the first grid
+The worst is 3.92 mV (0.33%) on VSS at ``u_slice2``. With the first grid
 (|top before| and its slice) the same check fails on every slice and rail,
 at up to 109.3 mV (9.1%).
 
@@ -335,4 +369,6 @@ so the voltage along a pin, between its joins and its TopVia2 crossings, is in
 neither figure and has not been measured. The top's own cells
 are held to their 0.8% by sign-off and are not part of the combined check.
 The after figures of both levels come from one clean run of ``make signoff``
-(run 058), and the before figures from the runs named.
+(run 060, whose slice equals run 058's), and the before figures from the runs
+named. The buffer SRAMs moved together with a new placement of the north band,
+and no run separates the two in the comparison with run 058.
