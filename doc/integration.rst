@@ -28,8 +28,8 @@ routes nothing over it.
    ==========================================  ====================  ======
    ``u_slice0`` to ``u_slice3``                x 23.04 + 1,473.6 s,  R0
                                                y 30.24
-   ``u_packet_buffer.u_sram_low.u_macro``      2,237.28, 1,034.83    R0
-   ``u_packet_buffer.u_sram_high.u_macro``     2,980.32, 1,034.83    R0
+   ``u_packet_buffer.u_sram_low.u_macro``      1,879.68, 1,034.83    R0
+   ``u_packet_buffer.u_sram_high.u_macro``     3,330.24, 1,034.83    R0
    ==========================================  ====================  ======
 
 The slice is 1,453.44 x 869.40 um. It routes on Metal1 to Metal5 and has its

@@ -407,8 +407,9 @@ A band of rows north of the slices holds the slice queues and top merge at the
 centre, the packetizer and packet buffer control below the buffer SRAMs, and
 the APB slave, register file and counters towards the west edge, where APB,
 clocks, resets and scan have their pins. The two buffer SRAMs sit at the
-north edge, at R0 with pins down, 760 um apart and centred on the die. The
-slice queues and the top merge, one loop from the queues' head entries
+north edge, at R0 with pins down, about 750 um apart around the die's centre,
+each moved by up to one strap period so that no TopMetal1 strap crosses its
+edges. The slice queues and the top merge, one loop from the queues' head entries
 through the key comparison back to the queues' clock gate enables, stand in
 a fence of six strips in the gap between the SRAMs, 672 by 234 um, so that
 the loop spans about 0.9 mm. Under the SRAMs, where the band is 90 um high,

@@ -63,3 +63,6 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells
 058_clean_slice,2026-12-26 03:57,slice sign-off in make signoff of cd8b7fe (SIGNOFF OPEN on the order miss),0.073,0.000,0.050,0,0,485305,,28216
 058_clean_top,2026-12-26 05:20,top sign-off in make signoff of cd8b7fe (FAIL on a stale DRC row; slack and electrical open),-0.852,-10.0,0.050,0,0,385092,,18821
 059_top_merge_fence,2026-12-26 06:52,top build at 4011776 on run 058's slice views and its sign-off (FAIL: 9 DRC items at the east SRAM edge; setup and electrical met; flat setup -0.391 on cycle_count),0.015,0.000,0.052,0,9,380750,,18515
+060_clean_slice,2026-12-26 08:05,slice sign-off in make signoff of 0151fb8 (SIGNOFF OPEN on the order miss; identical to run 058),0.073,0.000,0.050,0,0,485305,,28216
+060_clean_top,2026-12-26 09:01,top sign-off in make signoff of 0151fb8 (SIGNOFF OPEN on levels only; 14 of 14 make signoff steps pass),0.031,0.000,0.036,0,0,385671,,18969
+060_release,2026-12-26 09:30,signoff run --release on run 060's builds (slice FAIL on the order miss; top FAIL on levels alone),0.031,0.000,0.036,0,0,385671,,18969
