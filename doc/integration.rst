@@ -8,10 +8,17 @@ instantiates only ``cistus_flc``, and the slice's views come along for the
 chip's own timing of the hierarchy. What the ports and registers do, and what
 a reset does, is in the `interface`_ document.
 
-The slice is signed off (run 055c). The top is not, and its misses stand in
-``signoff/pending`` with their figures. Layout figures below come from the
-routed databases of run 055c (slice) and run 055d (top) unless another run is
-named, and they will change with the top's final run.
+Neither level is signed off. In run 060, a clean ``make signoff`` of commit
+``0151fb8``, the slice's sign-off says SIGNOFF OPEN on one listed miss of the
+interface's third order rule: after a drained backlog, a later key can leave
+the slice up to 121 cycles after an older record's run ended, where the rule
+allows 12 (the `design review`_ table, row B1). That miss keeps the slice's
+bench, coverage, mutant and gate simulation checks open, and every other check
+of the slice passes. The top's sign-off says SIGNOFF OPEN only because it
+takes the slice's verdict. All of the top's own checks pass, and so do the
+project's own checks of both levels. The misses stand in ``signoff/pending``
+with their figures. Layout, timing and IR figures below come from the routed
+databases of run 060 unless another run is named.
 
 Outline
 -------
@@ -54,8 +61,8 @@ pin is on the east edge. Every pin is 0.2 x 0.8 um.
                                                      for each slice
    south   ``cycle_valid``, ``cycle_count``          x 2,950.56 to        Metal2 and
            between slices 1 and 2                    2,969.28             Metal4
-   north   ``stream_valid``, ``stream_ready``,       x 2,580.96 to        Metal2 and
-           ``stream_data``, in the gap between the   3,317.76             Metal4
+   north   ``stream_valid``, ``stream_ready``,       x 2,583.36 to        Metal2 and
+           ``stream_data``, in the gap between the   3,307.68             Metal4
            buffer SRAMs
    west    ``clk``, ``rst_n``, ``pclk``,             y 929.88 to          Metal3
            ``presetn``, ``test_mode``, ``scan_en``,  1,141.56, one pin
@@ -122,17 +129,17 @@ pin at 2.4 ns and the slice's own tree adds 2.7 ns.
    ====================================  ===========================  =========================  ======
    Figure                                Target                       Measured                   Run
    ====================================  ===========================  =========================  ======
-   top ``clk`` pin to every register     5.1 ns within 0.1 ns         5.134 ns                   055d
-   top ``clk`` pin to the slice pins     2.4 ns within 0.1 ns,        2.514 ns mean (2.498,      055d
-                                         pins within 0.05 ns          2.507, 2.501, 2.550)
-   slice ``clk`` pin to its registers    2.7 ns within 0.1 ns         2.666 ns                   055c
-   skew among all registers, flat        at most 0.8 ns               0.441 ns                   055d
+   top ``clk`` pin to every register     5.1 ns within 0.1 ns         5.078 ns                   060
+   top ``clk`` pin to the slice pins     2.4 ns within 0.1 ns,        2.434 ns mean (2.426,      060
+                                         pins within 0.05 ns          2.407, 2.447, 2.457)
+   slice ``clk`` pin to its registers    2.7 ns within 0.1 ns         2.669 ns                   060
+   skew among all registers, flat        at most 0.8 ns               0.447 ns                   060
    ====================================  ===========================  =========================  ======
 
-The slice pins' mean of 2.514 ns misses its target and stands in
-``signoff/pending``. The buffer SRAMs' clock pins are clocked up to 0.6 ns
+Every figure meets its target, and the slice pins lie 0.049 ns apart, just
+inside the 0.05 ns. The buffer SRAMs' clock pins are clocked up to 0.6 ns
 ahead of the registers around them, outside these figures. ``pclk`` has no
-insertion target, and the timing model of run 055d gives 0.65 to 0.73 ns at
+insertion target, and the timing model of run 060 gives 0.63 to 0.74 ns at
 slow.
 
 Supply
@@ -173,10 +180,12 @@ above.
 Chip straps that meet the taps keep 5 um from any parallel TopMetal2 line
 where either is wider than 5 um and they run side by side for more than
 50 um. The static drop is held to 2% a rail at 1.25 times the virus
-workload's power, which is 1.6% at that power, shared as 0.8% a level. The
-slice reads 0.07% (VDD) and 0.10% (VSS) at 60.1 mW (run 055c) and the top
-0.23% and 0.25% at 278 mW (run 055). The drop from the pad ring to the taps
-is the chip's and is not included.
+workload's power, which is 1.6% at that power, shared as 0.8% a level. In
+run 060 the slice reads 0.07% (VDD) and 0.10% (VSS) at 60.1 mW and the top
+0.29% and 0.31% at 277 mW. Added at each slice's supply pins and scaled by
+1.25, the two levels' drops reach 3.92 mV (0.33%) at worst, at ``u_slice2``
+on VSS, against the 24 mV of the limit (``make ir-combined``). The drop from
+the pad ring to the taps is the chip's and is not included.
 
 Resets
 ------
@@ -202,7 +211,7 @@ of one clock only, so there are no lockup latches. The registers of the two
 reset synchronizers (four flops) are the only ones off the chains. The SRAMs
 are not tested through scan, and their BIST ports are tied off inside.
 
-.. table:: Scan chains (``make scan-check-top``, run 055d database)
+.. table:: Scan chains (``make scan-check-top``, run 060 database)
 
    ==========  ==============================  =====  ======================  ==============
    Chains      Ports                           Clock  Registers               Length
@@ -276,9 +285,9 @@ checks, and the bound between the clocks drops their hold check.
 
 The scan shift testbench keeps the rule itself. Before its flush it makes
 one capture as above, with each change 1 ns after an edge, and it fails when
-any of its own ``scan_en`` changes breaks the rule. ``make scan-check`` (the
-placed slice) and ``make scan-check-top`` (the final databases of runs 055c
-and 055d) pass with it, and ``make scan-check-bad`` and
+any of its own ``scan_en`` changes breaks the rule. ``make scan-check`` and
+``make scan-check-top`` pass with it on the final databases of run 060, and
+``make scan-check-bad`` and
 ``scan-check-top-bad`` show it failing with the changes moved to 20 ns after
 an edge (too close to the next) and to the edge itself.
 
@@ -342,7 +351,7 @@ project's SDC as the flow does once the clock tree is built
 ``write_sdc``. The clocks are propagated in the written file, and every input
 and output delay names the clock pin of the register nearest the mean arrival
 as its ``-reference_pin``. For example, the top's compare inputs count their
-3.3 ns from the clock at ``u_packetizer.held_body[8]$_DFF_P_/CLK``. Because
+3.3 ns from the clock at ``u_packetizer.parity_error_count[5]$_DFF_PN0_/CLK``. Because
 that pin lies inside the block, the file times the level's netlist with its
 SPEF, not the Liberty models.
 
@@ -354,7 +363,7 @@ outputs within 1 ps of the project's SDC on the database. Otherwise the target
 fails. We time the project's SDC on the database and not on the netlist,
 because on a netlist alone the helper cannot tell macros from registers. It
 then counts the SRAM and slice clock pins into the mean (for ``clk`` at the
-top, 5.130 ns against the 5.134 ns that sign-off measures) and picks another
+top, 5.074 ns against the 5.078 ns that sign-off measures) and picks another
 reference pin.
 
 .. table:: Worst slack at slow, the same for both SDC files of a mode
@@ -362,10 +371,10 @@ reference pin.
    ================  ======  ==========  =========
    Level             Mode    Setup (ns)  Hold (ns)
    ================  ======  ==========  =========
-   ``cistus_slice``  func    +0.107      +0.250
-   ``cistus_slice``  shift   +26.382     +0.250
-   ``cistus_flc``    func    -0.563      +0.087
-   ``cistus_flc``    shift   +0.870      +0.195
+   ``cistus_slice``  func    +0.073      +0.252
+   ``cistus_slice``  shift   +26.388     +0.252
+   ``cistus_flc``    func    +0.031      +0.042
+   ``cistus_flc``    shift   +1.020      +0.160
    ================  ======  ==========  =========
 
 ``make handoff-bad`` shows the target refusing a missing sign-off run and the
@@ -375,10 +384,9 @@ sources the helper, a copy without its reference pins, whose budgets then
 count from the clock port, and a copy whose reference pins are not in the
 netlist.
 
-The current views come from the slice of run 055c (SIGNOFF PASS) and the top
-of run 055d, whose sign-off ran without DRC. The top's default sign-off
-folder holds no finished run of its current database, and without a
-``report.json`` there the target stops with a message, so the hand-off names
-run 055d's folder in ``HANDOFF_TOP_SIGNOFF``.
+The current views come from the final databases of run 060, written by
+``make handoff``. The top's views take the slice's from the top's own copy
+(``build/cistus_flc/slice_views``), which its sign-off read.
 
 .. _interface: interface.rst
+.. _design review: design_review.rst

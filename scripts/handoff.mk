@@ -101,8 +101,10 @@ handoff-slice:
 # Top: abstract, netlist and Liberty from its final database, one openroad
 # session a corner with that corner's SPEF, and the slice's and SRAMs'
 # Liberty of the same corner, then the SDC of each mode as for the slice.
-# The slice views must be those that the top's sign-off run read.
-HANDOFF_TOP_SLICE_VIEWS = $(addprefix $(HANDOFF_SLICE_VIEWS)/,cistus_slice.lef \
+# The slice views must be those that the top's sign-off run read: the top's
+# own copy of them.
+HANDOFF_TOP_SLICE_DIR = $(call handoff_path,$(TOP_SLICE_VIEWS))
+HANDOFF_TOP_SLICE_VIEWS = $(addprefix $(HANDOFF_TOP_SLICE_DIR)/,cistus_slice.lef \
   $(foreach corner,$(HANDOFF_CORNERS),cistus_slice_$(corner).lib))
 handoff-top:
 	@set -u; $(handoff_steps); \
@@ -123,7 +125,7 @@ handoff-top:
 	    fast) libs="$(SLICE_VIEW_LIBS_fast)"; spef=$(SLICE_VIEW_SPEF_fast);; esac; \
 	  log=$(HANDOFF_LOGS)/cistus_flc_$$corner.log; \
 	  echo "handoff: cistus_flc $$corner from $$run/parasitics/$$spef"; \
-	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs $(HANDOFF_SLICE_VIEWS)/cistus_slice_$$corner.lib" \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs $(HANDOFF_TOP_SLICE_DIR)/cistus_slice_$$corner.lib" \
 	    VIEW_SPEF=$$run/parasitics/$$spef VIEW_ODB=$(HANDOFF_TOP_FINAL)/6_final.odb \
 	    VIEW_CLOCKS="$(HANDOFF_TOP_CLOCKS)" VIEW_DIR=$$out VIEW_SUPPLY_LAYER=TopMetal2 \
 	    $(HANDOFF_OPENROAD) flow/lib/handoff_views.tcl >$$log 2>&1 || { tail -20 $$log; fail "openroad stopped ($$log)"; }; \
@@ -136,7 +138,7 @@ handoff-top:
 	grep -q "PIN VDD" $$out/cistus_flc.lef && grep -q "PIN VSS" $$out/cistus_flc.lef || fail "no supply pins in $$out/cistus_flc.lef"; \
 	cp $(HANDOFF_TOP_FINAL)/6_final.gds $$out/cistus_flc.gds; \
 	for mode in $(HANDOFF_MODES); do \
-	  handoff_sdc cistus_flc $$mode $$out $(HANDOFF_TOP_FINAL)/6_final.odb "$(SLICE_VIEW_LIBS_slow) $(HANDOFF_SLICE_VIEWS)/cistus_slice_slow.lib"; \
+	  handoff_sdc cistus_flc $$mode $$out $(HANDOFF_TOP_FINAL)/6_final.odb "$(SLICE_VIEW_LIBS_slow) $(HANDOFF_TOP_SLICE_DIR)/cistus_slice_slow.lib"; \
 	done; \
 	echo "handoff: cistus_flc written to $$out"
 
