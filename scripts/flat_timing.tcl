@@ -113,7 +113,7 @@ proc drives_something {name} {
   set pin [get_pins -quiet $name]
   if {[llength $pin]} {
     set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} { return 0 }
+    if {![llength $net] || $net eq "NULL"} { return 0 }
     return [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1}]
   }
   if {[llength [get_ports -quiet $name]]} {

@@ -140,9 +140,7 @@ Open:
 
 Noticed and left as they are: the flow's message numbers FLW-0931, 0932 and
 0942 are each used by two scripts; the slice's SRAMs have two supply
-terminals a rail in the IR files; the flat timing sessions print about 480
-warnings of an object `NULL` not found while reading the constraints, in
-runs 058 and 060 alike, and annotate every driver.
+terminals a rail in the IR files.
 
 
 ## Tools
