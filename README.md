@@ -33,7 +33,9 @@ slice's order miss listed in `signoff/pending`, and it is not signed off.
 `signoff run --release` on run 060's build says SIGNOFF FAIL at the slice,
 on bench, coverage, mutants and gate simulation (the order miss), and
 SIGNOFF FAIL at the top on `levels` alone (30 checks pass). Later commits
-change documents, run records and the pending list only.
+change documents, run records, the pending list, the path from which `make
+handoff` takes the top's slice views, and the flat timing check's handling of
+unconnected pins, and no input of either level's build.
 
 ## RTL freeze
 
