@@ -3,19 +3,19 @@ cistus_flc,bench_cycles,23390
 cistus_flc,bench_power_from_ns,648
 cistus_flc,bench_power_to_ns,2518
 cistus_flc,bench_records_per_kcycle,1000
-cistus_flc,cell_area_um2,385092
+cistus_flc,cell_area_um2,385671
 cistus_flc,core_area_um2,6.90608e+06
 cistus_flc,die_area_um2,6.95981e+06
-cistus_flc,excepted_endpoints,3576
+cistus_flc,excepted_endpoints,3580
 cistus_flc,exceptions,17
-cistus_flc,hold_slack_ns,0.049676
+cistus_flc,hold_slack_ns,0.036367
 cistus_flc,max_delays_ns,10
 cistus_flc,period_ns,7.299
-cistus_flc,power_mw,277.938
-cistus_flc,setup_slack_ns,-0.852185
+cistus_flc,power_mw,276.853
+cistus_flc,setup_slack_ns,0.030516
 cistus_flc,synth_cells,13276
-cistus_flc,timed_endpoints,16469
-cistus_flc,wire_length_um,1.97932e+06
+cistus_flc,timed_endpoints,16471
+cistus_flc,wire_length_um,1.90429e+06
 cistus_slice,bench_power_from_ns,51
 cistus_slice,bench_power_to_ns,1942
 cistus_slice,bench_record_latency_cycles,7
