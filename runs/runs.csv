@@ -66,3 +66,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells
 060_clean_slice,2026-12-26 08:05,slice sign-off in make signoff of 0151fb8 (SIGNOFF OPEN on the order miss; identical to run 058),0.073,0.000,0.050,0,0,485305,,28216
 060_clean_top,2026-12-26 09:01,top sign-off in make signoff of 0151fb8 (SIGNOFF OPEN on levels only; 14 of 14 make signoff steps pass),0.031,0.000,0.036,0,0,385671,,18969
 060_release,2026-12-26 09:30,signoff run --release on run 060's builds (slice FAIL on the order miss; top FAIL on levels alone),0.031,0.000,0.036,0,0,385671,,18969
+061_clean_signoff,2026-12-26 11:22,make signoff of cbc86bc without a pull (14 of 14 steps pass; every sign-off figure equal to run 060),0.031,0.000,0.036,0,0,385671,,18969

@@ -14,7 +14,9 @@ two SRAMs for the packet buffer).
 
 The figures below come from one run of `make signoff` on a fresh clone (run
 060, commit `0151fb8`; `runs/060_clean_signoff.rst`), in which all 14 steps
-pass. **The design is not signed off.** The slice's sign-off says SIGNOFF
+pass. Run 061, a clean `make signoff` of `cbc86bc` (the same build inputs)
+left alone from start to end, gave the same figures
+(`runs/061_clean_signoff.rst`). **The design is not signed off.** The slice's sign-off says SIGNOFF
 OPEN: every layout, timing, power and IR check passes, and its bench,
 coverage, mutant and gate simulation checks stay open on one listed miss of
 the slice's ordering rule. The top's sign-off says SIGNOFF OPEN only on
