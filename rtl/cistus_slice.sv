@@ -1,7 +1,8 @@
 // Slice partition: eight channels from compare inputs to one merged record stream
 //
 // Each channel's run encoder writes records into its pair's SRAM FIFO through write staging. The pair reads them
-// back into the channel's head queue, and the slice merge takes the oldest head entry in sort-key order into the
+// back into the channel's head queue, or passes a staged record straight to an empty FIFO's head queue, and the
+// slice merge takes the oldest head entry in sort-key order into the
 // output register, one record a cycle. Channels 2p and 2p+1 share pair p, whose SRAM is u_pairP.u_sram.
 module cistus_slice #(
   // Three entries cover the refill loop of three edges (SRAM read, pin register, head entry), so that one
@@ -48,9 +49,8 @@ module cistus_slice #(
   logic [7:0][7:0]  free_places;
   logic [7:0]       stage_room;
 
-  logic [3:0]       read_valid;
-  logic [3:0]       read_channel;
-  logic [3:0][31:0] read_record;
+  logic [7:0]       head_write;
+  logic [7:0][31:0] head_write_record;
 
   logic [7:0]       head_valid;
   logic [7:0][31:0] head_record;
@@ -106,8 +106,8 @@ module cistus_slice #(
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
-      .write        (read_valid[c/2] & (read_channel[c/2] == c[0])),
-      .write_record (read_record[c/2]),
+      .write        (head_write[c]),
+      .write_record (head_write_record[c]),
       .select       (select[c]),
       .pop_allowed  (pop_allowed),
       .head_valid   (head_valid[c]),
@@ -129,9 +129,8 @@ module cistus_slice #(
     .stage_room   (stage_room[1:0]),
     .select       (select[1:0]),
     .pop_allowed  (pop_allowed),
-    .read_valid   (read_valid[0]),
-    .read_channel (read_channel[0]),
-    .read_record  (read_record[0])
+    .head_write        (head_write[1:0]),
+    .head_write_record (head_write_record[1:0])
   );
 
   fifo_pair #(
@@ -146,9 +145,8 @@ module cistus_slice #(
     .stage_room   (stage_room[3:2]),
     .select       (select[3:2]),
     .pop_allowed  (pop_allowed),
-    .read_valid   (read_valid[1]),
-    .read_channel (read_channel[1]),
-    .read_record  (read_record[1])
+    .head_write        (head_write[3:2]),
+    .head_write_record (head_write_record[3:2])
   );
 
   fifo_pair #(
@@ -163,9 +161,8 @@ module cistus_slice #(
     .stage_room   (stage_room[5:4]),
     .select       (select[5:4]),
     .pop_allowed  (pop_allowed),
-    .read_valid   (read_valid[2]),
-    .read_channel (read_channel[2]),
-    .read_record  (read_record[2])
+    .head_write        (head_write[5:4]),
+    .head_write_record (head_write_record[5:4])
   );
 
   fifo_pair #(
@@ -180,9 +177,8 @@ module cistus_slice #(
     .stage_room   (stage_room[7:6]),
     .select       (select[7:6]),
     .pop_allowed  (pop_allowed),
-    .read_valid   (read_valid[3]),
-    .read_channel (read_channel[3]),
-    .read_record  (read_record[3])
+    .head_write        (head_write[7:6]),
+    .head_write_record (head_write_record[7:6])
   );
 
   slice_merge u_merge (

@@ -1,11 +1,10 @@
 // Fail FIFOs of two channels in one two-port SRAM
 //
-// Each channel stages its records in three registers, and port A writes one staged record a cycle into the
-// channel's half of the SRAM, taking turns when both channels have one. Port B reads for a channel whose head
-// queue has room for the read and for every read in flight, and a pop from the merge in the same cycle counts as
-// room. The read decision is prepared for every outcome of the merge, and the late pop only moves the read
-// address mux in front of the SRAM, so the refill loop closes in three edges. The read data is caught in a
-// register at the SRAM pins before it moves on to the head queue.
+// Each channel stages its records in three registers. A staged record falls through into the channel's head
+// queue when its FIFO half is empty, no read of the channel is in flight and the head queue has room, all judged
+// from registers; otherwise port A writes it into the channel's half of the SRAM, taking turns with the partner.
+// Port B refills a head queue from the SRAM, and a pop from the merge in the same cycle counts as room there, so
+// the late pop only moves the read address mux and never reaches port A.
 module fifo_pair #(
   parameter int HEAD_DEPTH = 3
 ) (
@@ -21,16 +20,17 @@ module fifo_pair #(
   input  logic [1:0]       select,
   input  logic             pop_allowed,
 
-  output logic             read_valid,
-  output logic             read_channel,
-  output logic [31:0]      read_record
+  output logic [1:0]       head_write,
+  output logic [1:0][31:0] head_write_record
 );
 
   localparam int STAGE_DEPTH = 3;
   localparam int FIFO_DEPTH = 128;
   localparam logic [7:0] PLACES = 8'(STAGE_DEPTH + FIFO_DEPTH);
 
-  logic [1:0][31:0]                  head_record;
+  logic [1:0][31:0]                  staged_record;
+  logic [1:0]                        in_flight;
+  logic [1:0]                        fall_through;
   logic [1:0][6:0]                   write_pointer;
   logic [1:0]                        pending;
   logic [1:0]                        write_grant;
@@ -56,13 +56,16 @@ module fifo_pair #(
   logic                              data_channel;
   logic [31:0]                       read_data;
   logic                              read_clk;
+  logic                              read_valid;
+  logic                              read_channel;
+  logic [31:0]                       read_record;
 
   // Port A arbitration
   assign write_grant[1] = pending[1] & (~pending[0] | write_turn);
   assign write_grant[0] = pending[0] & ~write_grant[1];
   assign write_enable = pending[0] | pending[1];
   assign write_address = write_grant[1] ? {1'b1, write_pointer[1]} : {1'b0, write_pointer[0]};
-  assign write_data = write_grant[1] ? head_record[1] : head_record[0];
+  assign write_data = write_grant[1] ? staged_record[1] : staged_record[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,13 +89,24 @@ module fifo_pair #(
     logic                         freed;
     logic [6:0]                   read_next;
     logic [7:0]                   free_count;
+    logic                         leave;
 
-    // The SRAM half holds written records until port B has read them
-    assign pending[c] = stage_valid[0] & ~stored[7];
-    assign head_record[c] = stage_record[0];
+    // Fall-through or SRAM write
+    // A record that finds the FIFO half empty but reads still in flight waits, so that the head queue fills in
+    // order through one input. The head room is taken from the registered claims, since a same-cycle pop
+    // would otherwise reach port A's enables.
+    assign in_flight[c] = (data_valid & (data_channel == c)) | (read_valid & (read_channel == c));
+    assign fall_through[c] = stage_valid[0] & ~nonempty[c] & ~in_flight[c] & ~claimed[c][HEAD_DEPTH-1];
+    assign pending[c] = stage_valid[0] & ~stored[7] & (nonempty[c] | claimed[c][HEAD_DEPTH-1]);
+    assign staged_record[c] = stage_record[0];
+    assign leave = write_grant[c] | fall_through[c];
 
-    // Entries still full after this cycle's SRAM write
-    assign kept = write_grant[c] ? (stage_valid >> 1) : stage_valid;
+    // Head queue input
+    assign head_write[c] = fall_through[c] | (read_valid & (read_channel == c));
+    assign head_write_record[c] = fall_through[c] ? stage_record[0] : read_record;
+
+    // Entries still full after this cycle
+    assign kept = leave ? (stage_valid >> 1) : stage_valid;
     assign stage_room[c] = ~kept[STAGE_DEPTH-1];
 
     for (genvar i = 0; i < STAGE_DEPTH; i++) begin : g_entry
@@ -110,7 +124,7 @@ module fifo_pair #(
         assign shift[i] = 1'b0;
         assign entry_next = push_record[c];
       end else begin : g_move
-        assign shift[i] = write_grant[c] & stage_valid[i+1];
+        assign shift[i] = leave & stage_valid[i+1];
         assign entry_next = shift[i] ? stage_record[i+1] : push_record[c];
       end
 
@@ -129,7 +143,8 @@ module fifo_pair #(
     end
 
     // A read frees its SRAM place and its free place one edge after the read, when the data register holds it.
-    // That keeps the counters off the late read decision, and only delays a freed place by one cycle.
+    // That keeps the counters off the late read decision, and only delays a freed place by one cycle. A
+    // fall-through frees its place as it leaves staging.
     assign freed = data_valid & (data_channel == c);
     assign unread = stored + 8'(write_grant[c]) - 8'(freed);
     assign read_next = read_count + 7'd1;
@@ -146,7 +161,7 @@ module fifo_pair #(
         stage_valid <= kept | load;
         write_count <= write_count + 7'(write_grant[c]);
         stored <= unread;
-        free_count <= free_count - 8'(push[c]) + 8'(freed);
+        free_count <= free_count - 8'(push[c]) + 8'(freed) + 8'(fall_through[c]);
         if (issue[c]) begin
           read_count <= read_next;
           nonempty[c] <= unread > 8'd1;
@@ -157,6 +172,8 @@ module fifo_pair #(
         assert (stored <= 8'(FIFO_DEPTH));
         assert (nonempty[c] == (stored > 8'(freed)));
         assert (free_count <= PLACES);
+        assert (!(fall_through[c] && write_grant[c]));
+        assert (!(nonempty[c] && !claimed[c][HEAD_DEPTH-2]));
       end
     end
 
@@ -166,17 +183,19 @@ module fifo_pair #(
   end
 
   // Port B arbitration for each outcome of the merge: no pop from this pair (0), a pop of the lower channel (1)
-  // or of the upper channel (2). The channel popped in the cycle gets the read first, so that a channel that
-  // drains at one record per cycle keeps its head queue full and newer keys of its partner cannot pass its
-  // older entries. Otherwise the turn alternates. A channel's claims (head entries plus reads in flight) are
-  // kept as a thermometer code, so that neither the credit nor the update needs an adder behind the merge. Only
-  // entries written at an earlier edge are read, so port B never reads the address that port A writes.
+  // or of the upper channel (2). An empty head queue is served first, then the channel popped in the cycle, so
+  // that a channel that drains at one record per cycle keeps its head queue full. Otherwise the turn
+  // alternates. A channel's claims (head entries plus reads in flight) are kept as a thermometer code, so that
+  // neither the credit nor the update needs an adder behind the merge, and a fall-through adds a claim as a
+  // read does. Only entries written at an earlier edge are read, so port B never reads the address that port A
+  // writes.
   for (genvar outcome = 0; outcome < 3; outcome++) begin : g_outcome
     logic [1:0]                  pop;
     logic [1:0]                  eligible;
     logic [1:0]                  empty;
     logic [1:0]                  refill;
     logic [1:0]                  choice;
+    logic [1:0]                  added;
     logic [1:0][HEAD_DEPTH-1:0]  claimed_after;
     logic                        turn_after;
 
@@ -185,8 +204,9 @@ module fifo_pair #(
 
     for (genvar c = 0; c < 2; c++) begin : g_channel
       assign eligible[c] = nonempty[c] & (~claimed[c][HEAD_DEPTH-1] | pop[c]);
-      assign claimed_after[c] = (choice[c] & ~pop[c]) ? {claimed[c][HEAD_DEPTH-2:0], 1'b1}
-                              : (pop[c] & ~choice[c]) ? {1'b0, claimed[c][HEAD_DEPTH-1:1]}
+      assign added[c] = choice[c] | fall_through[c];
+      assign claimed_after[c] = (added[c] & ~pop[c]) ? {claimed[c][HEAD_DEPTH-2:0], 1'b1}
+                              : (pop[c] & ~added[c]) ? {1'b0, claimed[c][HEAD_DEPTH-1:1]}
                               : claimed[c];
     end
 
