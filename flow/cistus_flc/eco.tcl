@@ -95,6 +95,71 @@ proc cistus::branch_head {prefix first} {
   }
   return [lindex [cistus::cell_pins $inst] 0]
 }
+# Cells of the delay chains that delay_early_pins put in front of a slice
+# pin, nearest the pin first
+proc cistus::pin_chain {pin} {
+  set chain {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match *clk_slice_pin_delay_* [$driver getName]]} break
+    lappend chain $driver
+    set net [[lindex [cistus::cell_pins $driver] 0] getNet]
+  }
+  return $chain
+}
+
+# Slice pin spread by resizing the cells of the pin delay chains, one swap
+# at a time, each the one that narrows the spread most, until it is within
+# goal or no swap narrows it by 2 ps. A new inverter pair moves a pin by
+# about 0.08 ns, which stepped the spread from 0.047 to 0.055 ns in run 060;
+# a resize moves it by 0.01 to 0.03 ns and keeps every wire. Sizes stop at
+# 4, and a swap that leaves a slice pin's slew above 0.15 ns is not taken.
+proc cistus::trim_pins {pins goal} {
+  set families {
+    inv {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+    buf {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  }
+  set spread_of {{pins} {
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+  }}
+  set spread [apply $spread_of $pins]
+  for {set swap 0} {$swap < 16 && $spread > $goal} {incr swap} {
+    set best ""
+    set best_spread [expr {$spread - 0.002}]
+    foreach pin $pins {
+      foreach inst [cistus::pin_chain $pin] {
+        set name [$inst getName]
+        set current [[$inst getMaster] getName]
+        set family [expr {[string match sg13g2_inv_* $current] ? "inv" : "buf"}]
+        foreach master [dict get $families $family] {
+          if {$master eq $current} continue
+          replace_cell $name $master
+          set trial [apply $spread_of $pins]
+          set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+          if {$trial < $best_spread && $slew <= 0.15} {
+            set best [list $name $master $current]
+            set best_spread $trial
+          }
+          replace_cell $name $current
+        }
+      }
+    }
+    if {$best eq ""} break
+    lassign $best name master current
+    replace_cell $name $master
+    set spread [apply $spread_of $pins]
+    utl::info FLW 946 [format "%s: %s for %s, slice pin spread %.3f ns" $name $master $current $spread]
+  }
+  return $spread
+}
+
 foreach pin $slice_pins {
   utl::info FLW 981 [format "before: %s late arrival %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
@@ -184,7 +249,7 @@ while 1 {
   set hold_slack [worst_slack -min]
   utl::info FLW 996 [format "extracted round %d: worst setup slack %.3f ns (TNS %.3f ns) at slow, worst hold slack %.3f ns" \
     $round $setup_slack [total_negative_slack -max] $hold_slack]
-  set clock_met [expr {abs($mean - $slice_goal) <= 0.02 && $spread <= 0.04 * $derate}]
+  set clock_met [expr {abs($mean - $slice_goal) <= 0.02 && $spread <= 0.03 * $derate}]
 
   set placed [dict create]
   foreach inst [$block getInsts] {
@@ -218,7 +283,10 @@ while 1 {
   incr round
 
   if {!$clock_met} {
-    if {$spread > 0.04 * $derate} {
+    if {$spread > 0.03 * $derate} {
+      set spread [cistus::trim_pins $slice_pins [expr {0.015 * $derate}]]
+    }
+    if {$spread > 0.08 * $derate} {
       cistus::delay_early_pins $slice_pins [expr {0.03 * $derate}] eco${round}_clk_slice_pin_delay
     }
     set arrival [cistus::trim_branch clk_slice_delay $slice_pins $slice_goal]
