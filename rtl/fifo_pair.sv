@@ -144,7 +144,8 @@ module fifo_pair #(
 
     // A read frees its SRAM place and its free place one edge after the read, when the data register holds it.
     // That keeps the counters off the late read decision, and only delays a freed place by one cycle. A
-    // fall-through frees its place as it leaves staging.
+    // fall-through frees its place as it leaves staging, never in the cycle of a freeing read, since a read in
+    // the data register holds it back.
     assign freed = data_valid & (data_channel == c);
     assign unread = stored + 8'(write_grant[c]) - 8'(freed);
     assign read_next = read_count + 7'd1;
@@ -161,7 +162,7 @@ module fifo_pair #(
         stage_valid <= kept | load;
         write_count <= write_count + 7'(write_grant[c]);
         stored <= unread;
-        free_count <= free_count - 8'(push[c]) + 8'(freed) + 8'(fall_through[c]);
+        free_count <= free_count - 8'(push[c]) + 8'(freed | fall_through[c]);
         if (issue[c]) begin
           read_count <= read_next;
           nonempty[c] <= unread > 8'd1;
@@ -172,7 +173,7 @@ module fifo_pair #(
         assert (stored <= 8'(FIFO_DEPTH));
         assert (nonempty[c] == (stored > 8'(freed)));
         assert (free_count <= PLACES);
-        assert (!(fall_through[c] && write_grant[c]));
+        assert (!(fall_through[c] && (write_grant[c] || freed)));
         assert (!(nonempty[c] && !claimed[c][HEAD_DEPTH-2]));
       end
     end
