@@ -24,8 +24,7 @@
     "plusargs": [
       "+test=traffic +seed=1",
       "+test=latency",
-      "+test=burst_in_phase",
-      "+test=burst_opposite",
+      "+test=burst_in_phase,burst_opposite",
       "+test=overflow_epoch",
       "+test=drain_one",
       "+test=wrap40",
@@ -33,7 +32,8 @@
       "+test=merge_no_winner",
       "+test=virus",
       "+test=fixed_cases",
-      "+test=traffic +seed=2"
+      "+test=traffic +seed=2",
+      "+test=fall_through_inflight,fall_through_epoch"
     ]
   },
   "spec": "doc/spec.rst",
