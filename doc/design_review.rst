@@ -8,7 +8,9 @@ design's own hazards. Budgets were recomputed, and only faults that could be
 shown with a failing case were kept. The architecture was then corrected as
 listed. A second pass over the corrected architecture, aimed at special cases,
 gave findings S1 to S4, which are settled in the specification and in the
-interface.
+interface. B1 came from the slice testbench after release 1.0, and the
+head-queue fall-through that fixes it was reviewed in the same way, giving
+F1 to F4.
 
 A finding is high when it loses or corrupts records or would let sign-off pass
 on a wrong basis, medium when it breaks a rule in a narrower case, and low
@@ -206,9 +208,52 @@ name them.
        leave, up to 121 cycles after the older run ended (the third order
        rule allows 12).
      - medium
-     - Not fixed. Three arbiter designs that order the reads by key missed
-       the bound, since the next key of a FIFO is known only once it is
-       read. A head depth of 5 or 6 would hold it, outside the 2 to 4 that
-       the requirements allow. The miss is listed as open.
-     - slice bench ``test=drain_one`` (the pair backlog order cases, which
-       fail)
+     - A staged record whose FIFO half is empty falls through into its head
+       queue and needs no read (specification, FIFO pair). Three arbiter
+       designs that ordered the reads by key had missed the bound first,
+       since the next key of a FIFO is known only once it is read. Worst
+       overtake now 3 cycles over the 40 cases (run 062).
+     - slice bench ``test=drain_one`` (the pair backlog order cases,
+       unchanged)
+   * - F1
+     - A fall-through and a returning read write one head queue at one
+       edge. Channel 2 alone has four head entries and records in the SRAM
+       when ``rec_ready`` rises. Three pops are refilled by reads, and the
+       record staged after the fourth pop finds the FIFO half empty with two
+       reads in flight. Falling through would meet a read at the queue's
+       single input, and writing it to the SRAM would leave it with no read
+       to fetch it.
+     - high
+     - A record falls through only with no unread entry in its FIFO half and
+       no read of its channel in flight, and waits in staging otherwise. It
+       goes to port A only when its FIFO half holds entries or its claims
+       are full.
+     - slice bench ``test=fall_through_inflight``
+   * - F2
+     - A fall-through record takes a stale epoch. An epoch record is written
+       to the SRAM with the head full and read back at a pop, and the run's
+       data record falls through ahead of it, taking the previous epoch and
+       leaving with a key ahead of every record of that epoch.
+     - high
+     - Covered by the fix of F1, since the head queue fills in order through
+       one input, and each entry takes its epoch from the entry ahead.
+     - slice bench ``test=fall_through_epoch``
+   * - F3
+     - A same-cycle pop counted as room for a fall-through would decide
+       between a fall-through and an SRAM write, so the merge's late pop
+       would reach ``A_MEN`` and ``A_WEN`` through port A's round robin and
+       miss their setup by about 0.85 ns at slow.
+     - high
+     - The fall-through decision uses registered state only. A record that
+       meets full claims in the cycle of a pop is written through port A and
+       read back later.
+     - slice placement and sign-off setup at slow, with the pop-to-SRAM
+       paths read from the report (run 062)
+   * - F4
+     - The 32-bit input choice of eight head queues adds about 4,600 um2 of
+       cells, about 0.6 points of utilization at the frozen outline.
+     - medium
+     - The choice is 32 bits wide, since the epoch comes from the entry
+       ahead. The utilization is measured at placement and stated against
+       the 56% target, and the outline stays.
+     - slice placement and the project's layout check (run 062)

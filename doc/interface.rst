@@ -163,25 +163,21 @@ epoch change on every channel at once. The top drains one record per cycle,
 so a record can then wait behind the burst in its slice queue while later
 keys of other slices pass it, and only the structural rule above holds.
 
-The slice does not keep the third rule in one pattern: a channel that
-drains a backlog left by a burst, while it and its pair partner keep writing
-short runs, takes the pair's reads, and the partner's older records can then
-leave up to 121 cycles after their runs ended. This is an open miss of the
-design (slice bench ``test=drain_one``).
-
-Apart from that pattern, a record leaves out of key order only in a short window around the
-end of its run. Note that keys follow the start cycle, so a long run that
-started early leaves after short runs that started later but ended first.
-An epoch record sorts at the first cycle of its epoch and can leave ahead of
-older data records of other channels.
+A record leaves out of key order only in a short window around the end of its
+run. Note that keys follow the start cycle, so a long run that started early
+leaves after short runs that started later but ended first. An epoch record
+sorts at the first cycle of its epoch and can leave ahead of older data
+records of other channels.
 
 Latency
 ~~~~~~~
 
 With one channel active and ``rec_ready`` high, a data record leaves the
 slice (``rec_valid`` and ``rec_ready`` high at an edge) at most 10 edges
-after the edge that captures the cycle that ends its run. The measured figure
-is printed by the slice testbench as ``record_latency_cycles``.
+after the edge that captures the cycle that ends its run. The design takes 4
+edges, since such a record passes from write staging straight into its head
+queue. The measured figure is printed by the slice testbench as
+``record_latency_cycles``.
 
 Throughput
 ~~~~~~~~~~

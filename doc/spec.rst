@@ -18,8 +18,9 @@ Data flow
 ---------
 
 A record is born in its channel's run encoder and then moves through the
-channel's write staging queue, the channel's half of an SRAM FIFO and the
-channel's head queue. It wins the slice merge, waits in the top's queue for its
+channel's write staging queue and, when records of its channel are waiting
+ahead of it, the channel's half of an SRAM FIFO, into the channel's head
+queue. It wins the slice merge, waits in the top's queue for its
 slice, wins the top merge, is checked and counted by the packetizer, sits in
 the packet buffer and leaves on the stream as one 64-bit beat.
 
@@ -43,15 +44,17 @@ registers capture the cycle that ends the run.
    ====  ===========================================================  ================
    0     input registers capture fail, mask, valid and count          ``slice_input``
    1     encoder closes the run, record enters write staging          ``run_encoder``
-   2     port A of the pair's SRAM writes the record                  ``fifo_pair``
-   3     port B samples the read address from the read arbiter        ``fifo_pair``
-   4     read data captured in the read register at the SRAM pins     ``fifo_pair``
-   5     record enters the head queue with its 40-bit key             ``head_queue``
-   6     slice merge selects it and pops it into the output register  ``slice_merge``
+   2     record falls through into the head queue with its 40-bit     ``fifo_pair``,
+         key, since the channel's FIFO half is empty                  ``head_queue``
+   3     slice merge selects it and pops it into the output register  ``slice_merge``
    ====  ===========================================================  ================
 
-The record is offered on ``rec_valid`` after edge 6 and leaves the slice at
-edge 7 with ``rec_ready`` high, seven cycles after its run ended. At the top the record passes the slice queue and the top merge, is
+The record is offered on ``rec_valid`` after edge 3 and leaves the slice at
+edge 4 with ``rec_ready`` high, four cycles after its run ended. When records
+of its channel wait in the FIFO half, or the head queue is full, the record
+takes the SRAM instead. Port A writes it at edge 2, port B samples its read
+address at edge 3 at the earliest, the read register at the SRAM pins takes
+the data at edge 4 and the head queue at edge 5. At the top the record passes the slice queue and the top merge, is
 registered in the packetizer's write-behind register and then written into the
 packet buffer, from which the stream output reads it cut-through.
 
@@ -128,10 +131,23 @@ queue can then fill with room left in the FIFO. The next record of that
 channel is lost, as `interface`_ states. We accept this limit because such a
 pattern lasts over 65,536 cycles, far beyond the lossless burst.
 
+A staged record skips the SRAM when nothing of its channel is ahead of it.
+It falls through into the head queue when, judged from registers at the start
+of the cycle, the channel's FIFO half holds no unread entry, no read of the
+channel is in flight (in the SRAM or the read register) and the head queue's
+claims, its entries plus reads in flight, are fewer than ``HEAD_DEPTH``. A
+pop in the same cycle does not count as room here. Counting it would bring
+the merge's late decision onto port A's enables and round robin, whose setup
+at the SRAM pins the cycle cannot afford (see `Timing`_). A record whose
+FIFO half holds entries, or whose claims are full, is written through port
+A. A record that finds its FIFO half empty with reads still in flight waits
+in staging until they have reached the head queue, at most three cycles, and
+then falls through. The head queue therefore takes its records in order
+through one input. A fall-through frees its free place as it leaves staging.
+
 The read arbiter gives port B to one channel per cycle. A channel may read
-when it has an entry in its FIFO half, or one being written at this edge, and
-when its head queue entries plus its reads in flight, less a pop in the same
-cycle, are fewer than ``HEAD_DEPTH``. The arbiter registers its request, so
+when it has an unread entry in its FIFO half and when its claims, less a pop
+in the same cycle, are fewer than ``HEAD_DEPTH``. The arbiter registers its request, so
 the SRAM samples the read address one edge after the arbiter decides and
 never reads the address that port A writes at the same edge. Between the two
 channels the arbiter first serves a channel whose head queue is empty with
@@ -150,9 +166,12 @@ cycle (see `Timing`_).
 Head queue
 ~~~~~~~~~~
 
-Each channel holds its oldest ``HEAD_DEPTH`` records in registers. An entry
-holds the record and the 24-bit epoch that applies to it, and the queue takes
-that epoch from the last epoch record read for its channel. An epoch record
+Each channel holds its oldest ``HEAD_DEPTH`` records in registers. The queue
+takes one record per edge, either from the pair's read register or a
+fall-through from write staging, so its input is a 32-bit choice between the
+two. An entry holds the record and the 24-bit epoch that applies to it. The
+epoch comes from the entry ahead, or, in an empty queue, from the last epoch
+record written into the queue. An epoch record
 carries its own epoch in bits 23:0. The key of the oldest entry is formed from
 its registers, ``{epoch, start[15:0]}`` for a data record and
 ``{epoch, 16'h0}`` for an epoch record, so the merge compares keys without
@@ -613,13 +632,23 @@ one record, and the owed epoch would then cost many more. Three give six.
 read address, the SRAM samples it at edge k, the read register takes the data
 at k+1 and the head queue at k+2, and the new entry can be popped before edge
 k+3. One backlogged channel therefore drains at one record per cycle with
-three records in its loop. ``HEAD_DEPTH`` is 4, so that one read can go to
-the partner channel's empty head queue without a gap in the draining
-channel's head. With a depth of 3 that read left the draining channel's head
-empty for a cycle, and newer keys of other channels passed its older entries
-far beyond the ordering bound (record 049). The pop on the read address puts
-the merge decision on the SRAM's address setup, which is why the slice's
-SRAMs are not clocked early.
+three records in its loop. The pop on the read address puts the merge
+decision on the SRAM's address setup, which is why the slice's SRAMs are not
+clocked early.
+
+``HEAD_DEPTH`` is 4, and the fall-through keeps each channel's oldest record
+at its head. A FIFO half receives a record only when its channel's claims
+are full, or when it already holds records. From then on each pop of the
+channel is refilled by a read granted in the same cycle, since the slice pops
+one record per cycle and the arbiter serves the popped channel first. The
+claims drop to 3 for a while when a record is written through port A in the
+cycle of its channel's pop, because that record can be read only after its
+write edge. Three claims still cover the loop. Two earlier designs missed the
+ordering bound. With a depth of 3 and reads in turn, a read for the partner
+left a draining channel's head empty for a cycle (record 049). With a depth
+of 4 and no fall-through, every partner record needed port B while a
+draining channel needed it in every cycle, so the partner's head ran dry and
+its records left up to 121 cycles after their runs (run 062).
 
 Utilization and size
 ~~~~~~~~~~~~~~~~~~~~
@@ -650,7 +679,7 @@ have about 115,000 placed instances in all rather than 80,000.
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A record leaves its slice at edge 7 of the record pipeline, seven cycles
+A record leaves its slice at edge 4 of the record pipeline, four cycles
 after its run ends, against a limit of 10. The slice testbench measures the
 worst case with one channel active and prints it as
 ``record_latency_cycles``.
@@ -666,7 +695,9 @@ Order
 
 A record can be overtaken by a younger key only while it is on its way from
 its encoder to its head queue, because a merge always takes the smallest key
-among the heads and the records of one channel reach their head in order. Once
+among the heads, the records of one channel reach their head in order, and a
+channel with records in its FIFO half always has at least one of them at its
+head (see `Capacity`_). Once
 the record is at its head, no younger key leaves before it except the record
 already in the output register. The bounds that follow from this are given in
 `interface`_. An epoch record sorts at the first cycle of its epoch and
