@@ -610,6 +610,11 @@ write the slices' 16 SRAMs draw 16 x 33.4 pJ x 137 MHz = 73 mW in that window.
 The testbench prints the window's start and end as the figures
 ``power_from_ns`` and ``power_to_ns``. The slice testbench has the same run,
 because each placed slice counts at the top with the power of its own run.
+In the slice run the window opens at burst cycle 11. The first records of
+each channel fall through into empty head queues without an SRAM write, and
+the first port A write of every pair comes at edge 11, once the epoch records
+have left and the head queues hold four data records. ``make virus-window``
+checks that all four SRAMs are written at every edge of the window.
 
 Capacity
 ~~~~~~~~

@@ -123,3 +123,77 @@ slice-bench-bad:
 	  fi; \
 	done
 	@echo "each broken fall-through variant fails its bench run, and the RTL passes both"
+
+# Read turn of the FIFO pair, proved on the RTL by k-induction with a cover of
+# the state in which both channels may read. The SRAM and the clock gates are
+# formal stand-ins, and sby runs from the project's root, where its file
+# paths start. Passes only when the proof and the cover both say PASS.
+FORMAL_WORK ?= $(CURDIR)/build/checks_formal
+FORMAL_TURN = tests/cases/formal/pair_turn.sby
+FORMAL_RUN = timeout 600 sby -f -j $(CHECKS_THREADS) --prefix $(1) $(FORMAL_TURN) $(2) >$(1).log 2>&1 || true
+.PHONY: formal-turn formal-turn-bad
+
+formal-turn:
+	rm -rf $(FORMAL_WORK)/turn $(FORMAL_WORK)/turn_prove $(FORMAL_WORK)/turn_cover
+	mkdir -p $(FORMAL_WORK)
+	$(call FORMAL_RUN,$(FORMAL_WORK)/turn,prove cover)
+	@grep -h "Trying induction\|induction successful\|successful proof\|reached cover\|failed assertion\|ERROR\|DONE" $(FORMAL_WORK)/turn.log || \
+	  { tail -n 5 $(FORMAL_WORK)/turn.log; echo "sby did not run ($(FORMAL_WORK)/turn.log)"; exit 1; }
+	@for task in prove cover; do \
+	  status=$$(cat $(FORMAL_WORK)/turn_$$task/status 2>/dev/null); \
+	  case "$$status" in PASS*) echo "formal-turn $$task: PASS";; \
+	    *) echo "formal-turn $$task: $${status:-no status} ($(FORMAL_WORK)/turn_$$task)"; exit 1;; esac; \
+	done
+
+# Passes only when the proof fails on one of the harness's own properties, and
+# the turn task finds a cycle in which the read turn decides a read, on a copy
+# of the RTL that writes a record meeting a read in flight through port A
+FORMAL_TURN_BAD = $(FORMAL_WORK)/turn_bad
+formal-turn-bad:
+	rm -rf $(FORMAL_TURN_BAD)
+	mkdir -p $(FORMAL_TURN_BAD)/tests/cases
+	cp -r rtl $(FORMAL_TURN_BAD)/
+	cp -r tests/cases/formal $(FORMAL_TURN_BAD)/tests/cases/
+	patch -p1 -F0 -N --batch -s -d $(FORMAL_TURN_BAD) <tests/cases/formal/turn_bad.patch || \
+	  { echo "tests/cases/formal/turn_bad.patch does not apply to rtl/"; exit 1; }
+	cd $(FORMAL_TURN_BAD) && $(call FORMAL_RUN,$(FORMAL_TURN_BAD)/run,prove turn)
+	@grep -h "failed assertion\|ERROR\|DONE" $(FORMAL_TURN_BAD)/run.log || \
+	  { tail -n 5 $(FORMAL_TURN_BAD)/run.log; echo "sby did not run ($(FORMAL_TURN_BAD)/run.log)"; exit 1; }
+	@grep -q "^FAIL" $(FORMAL_TURN_BAD)/run_prove/status && \
+	  grep -Eq "failed assertion pair_turn_formal\.(refill_wins|never_empty|fifo_claims_[01]|one_short) " \
+	    $(FORMAL_TURN_BAD)/run_prove/logfile.txt || \
+	  { echo "the proof did not fail on the harness's properties on the broken copy"; exit 1; }
+	@grep -q "^FAIL" $(FORMAL_TURN_BAD)/run_turn/status && \
+	  grep -q "failed assertion pair_turn_formal\.refill_wins " $(FORMAL_TURN_BAD)/run_turn/logfile.txt || \
+	  { echo "the read turn decided no read on the broken copy"; exit 1; }
+	@echo "the proof fails and the read turn decides a read on the broken copy, as they must"
+
+# Top bench on the RTL and on a copy whose read arbiter alternates while both
+# FIFO halves hold records. Passes only when test=drain gives BENCH PASS on the
+# RTL and fails its pair order check on the copy. The slice bench build serves
+# with the top's file list, and the copy is built without the RTL's assertions
+# so that the bench has to find the fault alone.
+TOP_BAD = $(CURDIR)/build/checks_sim/top_bench_bad
+.PHONY: bench-top-bad
+
+bench-top-bad: SLICE_VERILOG = $(TOP_VERILOG)
+bench-top-bad:
+	rm -rf $(TOP_BAD)
+	mkdir -p $(TOP_BAD)/unpatched $(TOP_BAD)/patched
+	cp -r rtl $(TOP_BAD)/patched/
+	patch -p1 -F0 -N --batch -s -d $(TOP_BAD)/patched <tests/cases/pair_turn_bad.patch || \
+	  { echo "tests/cases/pair_turn_bad.patch does not apply to rtl/"; exit 1; }
+	$(call BENCH_BUILD,$(TOP_BAD)/unpatched,rtl,tb/cistus_flc_tb.sv,--top-module cistus_flc_tb)
+	$(call BENCH_BUILD,$(TOP_BAD)/patched,$(TOP_BAD)/patched/rtl,tb/cistus_flc_tb.sv,--top-module cistus_flc_tb --no-assert)
+	$(call BENCH_RUN,$(TOP_BAD)/unpatched,drain,$(TOP_BAD)/unpatched/drain.log) || true
+	$(call BENCH_RUN,$(TOP_BAD)/patched,drain,$(TOP_BAD)/patched/drain.log) || true
+	@if [ "$$(grep -v '^- ' $(TOP_BAD)/unpatched/drain.log | tail -n 1)" != "BENCH PASS" ]; then \
+	  grep -m 1 "BENCH FAIL" $(TOP_BAD)/unpatched/drain.log; \
+	  echo "test=drain does not pass on the RTL ($(TOP_BAD)/unpatched/drain.log)"; exit 1; \
+	fi
+	@echo "test=drain on the RTL: BENCH PASS"
+	@if ! grep -E -m 1 "^BENCH FAIL pair [0-9]+ case [0-9]+: records of channel" $(TOP_BAD)/patched/drain.log || \
+	  grep -q "^BENCH PASS" $(TOP_BAD)/patched/drain.log; then \
+	  echo "test=drain did not fail its pair order check on the broken copy ($(TOP_BAD)/patched/drain.log)"; exit 1; \
+	fi
+	@echo "the top bench's pair order check fails on the broken read arbiter, and the RTL passes"

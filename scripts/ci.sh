@@ -22,6 +22,10 @@ step cases bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --out bu
 # Four-state simulation of both levels, on good and on broken stimulus
 step xcheck bash -c 'make xcheck && make xcheck-bad'
 
+# Read turn proof, bench checks of the fall-through and the virus window, each with its bad case
+step formal bash -c 'make formal-turn && make formal-turn-bad'
+step bench_checks bash -c 'make virus-window && make virus-window-bad && make slice-bench-bad && make bench-top-bad'
+
 # Combined static drop of the two levels, on broken inputs
 step ir_combined_bad make ir-combined-bad
 
