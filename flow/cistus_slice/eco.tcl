@@ -62,6 +62,50 @@ repair_design -cap_margin 15
 # and 0.145 ns worse in run 055.
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 repair_timing -hold -hold_margin 0.03
+
+# Read address hold delay
+# The flow's hold repair puts a delay cell straight in front of an SRAM
+# read-address pin whose pointer path is short, with the flow's 0.2 ns of
+# extra hold uncertainty at the SRAM clock pins. The same pin ends the merge's
+# pop path, which the delay cell then pushes over (run 062b: -0.145 ns at
+# u_pair2 B_ADDR[6] behind a sg13g2_dlygate4sd3_1, which sign-off read at
+# +0.39 ns of hold). Where setup is short, the cell becomes the largest of
+# the smaller delays that meets setup with 0.15 ns, or else the one with the
+# most setup slack, keeping sign-off's hold at 0.1 ns or more (-0.1 ns here,
+# with the extra uncertainty).
+proc cistus::trade_address_hold {pins setup_goal hold_floor} {
+  set delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  foreach pin $pins {
+    set setup [get_property $pin slack_max]
+    if {$setup >= $setup_goal} continue
+    set driver ""
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_dlygate4sd* [[$driver getMaster] getName]]} continue
+    set name [$driver getName]
+    set current [[$driver getMaster] getName]
+    set best $current
+    set best_setup $setup
+    foreach master [lrange $delays [expr {[lsearch $delays $current] + 1}] end] {
+      replace_cell $name $master
+      set trial_setup [get_property $pin slack_max]
+      set trial_hold [get_property $pin slack_min]
+      if {$trial_hold >= $hold_floor && $trial_setup > $best_setup} {
+        set best $master
+        set best_setup $trial_setup
+        if {$trial_setup >= $setup_goal} break
+      }
+    }
+    replace_cell $name $best
+    utl::info FLW 906 [format "%s: %s for %s, setup %.3f ns to %.3f ns, hold %.3f ns" \
+      [get_full_name $pin] $best $current $setup $best_setup [get_property $pin slack_min]]
+  }
+}
+cistus::trade_address_hold [get_pins */u_sram/u_macro/B_ADDR*] 0.15 -0.1
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp -skip_buffer_removal
 cistus::legalize_new $before
 check_placement -verbose
 
@@ -69,6 +113,55 @@ check_placement -verbose
 set touched [cistus::unroute_touched $before]
 cistus::route_eco
 cistus::report_eco_detours $routed_before $touched
+
+# Setup on extraction
+# The repairs above see the base's extraction with estimates for the nets
+# that they make, and the reroute then changes 300 nets or so. In run 062b
+# they read the read addresses of u_pair2 at +0.2 ns or more, and sign-off
+# read -0.145 ns. The routed database is therefore extracted here, and
+# setup is repaired on that extraction (with the read-address hold trade
+# above, at 0.05 ns), the changed cells' nets rerouted, and the round
+# repeated while setup is short, up to three rounds. The fast corner keeps
+# the base's extraction, with estimates for the nets that the ECO made.
+set extracted $::env(ECO_OUT).rcx
+for {set round 0} {$round < 3} {incr round} {
+  write_db $extracted.odb
+  exec env EXTRACT_ODB=$extracted.odb EXTRACT_SPEF=$extracted.spef \
+    EXTRACT_TECH_LEF=$::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef EXTRACT_CAP_SCALE=1.12 \
+    RCX_RULES=$::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+    openroad -no_splash -threads 1 -exit $::env(CISTUS_ROOT)/flow/lib/extract.tcl >$extracted.log 2>@1
+  estimate_parasitics -placement
+  read_spef -corner slow $extracted.spef
+  read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
+  set setup_slack [worst_slack -max]
+  utl::info FLW 907 [format "extracted round %d: worst setup slack %.3f ns (TNS %.3f ns) at slow, worst hold slack %.3f ns" \
+    $round $setup_slack [total_negative_slack -max] [worst_slack -min]]
+  if {$setup_slack >= 0.03} break
+
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  cistus::trade_address_hold [get_pins */u_sram/u_macro/B_ADDR*] 0.05 -0.1
+  repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal
+  cistus::legalize_new $placed
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      incr changed
+    }
+  }
+  utl::info FLW 908 "extracted round $round: $changed cells added, moved or resized"
+  if {!$changed} {
+    global_route -end_incremental
+    break
+  }
+  set touched [cistus::unroute_touched $placed 0]
+  cistus::route_eco
+}
+file delete $extracted.odb $extracted.spef $extracted.log
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
