@@ -648,7 +648,12 @@ channel is refilled by a read granted in the same cycle, since the slice pops
 one record per cycle and the arbiter serves the popped channel first. The
 claims drop to 3 for a while when a record is written through port A in the
 cycle of its channel's pop, because that record can be read only after its
-write edge. Three claims still cover the loop. Two earlier designs missed the
+write edge. Three claims still cover the loop. Such a channel takes the next
+read that no refill claims, and the two channels of a pair are never short
+together, so whenever both may read, one of them is popped and its refill
+wins. The read turn and the empty-head rule therefore decide no read, which
+``make formal-turn`` proves by induction on the RTL. A short channel holds
+134 records at most instead of 135, still above the 130 of the burst. Two earlier designs missed the
 ordering bound. With a depth of 3 and reads in turn, a read for the partner
 left a draining channel's head empty for a cycle (record 049). With a depth
 of 4 and no fall-through, every partner record needed port B while a

@@ -27,6 +27,12 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(CISTUS_ROOT)/constraints/cistus_slice_flow.sdc
+# The flow SDC's extra hold uncertainty on the SRAM clock pins replaces the
+# clock's own uncertainty there, setup too, so every post-CTS repair read
+# the SRAM inputs 0.22 ns better than sign-off does (run 062d: +0.181 ns
+# against -0.039 ns at u_pair2 B_ADDR[6]). The ECO puts the setup
+# uncertainty back.
+set_clock_uncertainty -setup 0.22 [get_pins */u_sram/u_macro/?_CLK]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
@@ -72,7 +78,7 @@ repair_timing -hold -hold_margin 0.03
 # +0.39 ns of hold). Where setup is short, the cell becomes the largest of
 # the smaller delays that meets setup with 0.15 ns, or else the one with the
 # most setup slack, keeping sign-off's hold at 0.1 ns or more (-0.1 ns here,
-# with the extra uncertainty).
+# with the extra uncertainty). It runs in the extraction rounds below.
 proc cistus::trade_address_hold {pins setup_goal hold_floor} {
   set delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
   foreach pin $pins {
@@ -104,8 +110,6 @@ proc cistus::trade_address_hold {pins setup_goal hold_floor} {
       [get_full_name $pin] $best $current $setup $best_setup [get_property $pin slack_min]]
   }
 }
-cistus::trade_address_hold [get_pins */u_sram/u_macro/B_ADDR*] 0.15 -0.1
-repair_timing -setup -setup_margin 0.2 -skip_last_gasp -skip_buffer_removal
 cistus::legalize_new $before
 check_placement -verbose
 
@@ -119,9 +123,9 @@ cistus::report_eco_detours $routed_before $touched
 # that they make, and the reroute then changes 300 nets or so. In run 062b
 # they read the read addresses of u_pair2 at +0.2 ns or more, and sign-off
 # read -0.145 ns. The routed database is therefore extracted here, and
-# setup is repaired on that extraction (with the read-address hold trade
-# above, at 0.05 ns), the changed cells' nets rerouted, and the round
-# repeated while setup is short, up to three rounds. The fast corner keeps
+# setup is repaired on that extraction, then the read-address hold trade
+# above aims at 0.05 ns, the changed cells' nets are rerouted, and the round
+# repeats while setup is short, up to three rounds. The fast corner keeps
 # the base's extraction, with estimates for the nets that the ECO made.
 set extracted $::env(ECO_OUT).rcx
 for {set round 0} {$round < 3} {incr round} {
@@ -143,8 +147,10 @@ for {set round 0} {$round < 3} {incr round} {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  cistus::trade_address_hold [get_pins */u_sram/u_macro/B_ADDR*] 0.05 -0.1
+  # The resizes come last, since a repair after them stops on the changed
+  # cells' parasitics (EST-0104)
   repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal
+  cistus::trade_address_hold [get_pins */u_sram/u_macro/B_ADDR*] 0.05 -0.1
   cistus::legalize_new $placed
   set changed 0
   foreach inst [$block getInsts] {
