@@ -8,17 +8,16 @@ instantiates only ``cistus_flc``, and the slice's views come along for the
 chip's own timing of the hierarchy. What the ports and registers do, and what
 a reset does, is in the `interface`_ document.
 
-Neither level is signed off. In run 060, a clean ``make signoff`` of commit
-``0151fb8``, the slice's sign-off says SIGNOFF OPEN on one listed miss of the
-interface's third order rule: after a drained backlog, a later key can leave
-the slice up to 121 cycles after an older record's run ended, where the rule
-allows 12 (the `design review`_ table, row B1). That miss keeps the slice's
-bench, coverage, mutant and gate simulation checks open, and every other check
-of the slice passes. The top's sign-off says SIGNOFF OPEN only because it
-takes the slice's verdict. All of the top's own checks pass, and so do the
-project's own checks of both levels. The misses stand in ``signoff/pending``
-with their figures. Layout, timing and IR figures below come from the routed
-databases of run 060 unless another run is named.
+Both levels are signed off. In run 063, a clean ``make signoff`` of commit
+``3e26ab1``, the sign-offs of the slice and the top both say SIGNOFF PASS,
+and the project's own checks of both levels pass. The order miss that kept
+run 060 open is closed (the `design review`_ table, row B1). A staged record
+now falls through from write staging into its head queue when its FIFO half
+is empty, so a record leaves the slice 4 cycles after its run ends instead
+of 7. The change adds about 900 cells to each slice, and the slice's
+outline, pins and port budgets stay as they were. Layout, timing and IR
+figures below come from the routed databases of run 063 unless another run
+is named.
 
 Outline
 -------
@@ -129,18 +128,19 @@ pin at 2.4 ns and the slice's own tree adds 2.7 ns.
    ====================================  ===========================  =========================  ======
    Figure                                Target                       Measured                   Run
    ====================================  ===========================  =========================  ======
-   top ``clk`` pin to every register     5.1 ns within 0.1 ns         5.078 ns                   060
-   top ``clk`` pin to the slice pins     2.4 ns within 0.1 ns,        2.434 ns mean (2.426,      060
-                                         pins within 0.05 ns          2.407, 2.447, 2.457)
-   slice ``clk`` pin to its registers    2.7 ns within 0.1 ns         2.669 ns                   060
-   skew among all registers, flat        at most 0.8 ns               0.447 ns                   060
+   top ``clk`` pin to every register     5.1 ns within 0.1 ns         5.165 ns                   063
+   top ``clk`` pin to the slice pins     2.4 ns within 0.1 ns,        2.384 ns mean (2.379,      063
+                                         pins within 0.05 ns          2.385, 2.389, 2.383)
+   slice ``clk`` pin to its registers    2.7 ns within 0.1 ns         2.692 ns                   063
+   skew among all registers, flat        at most 0.8 ns               0.525 ns                   063
    ====================================  ===========================  =========================  ======
 
-Every figure meets its target, and the slice pins lie 0.049 ns apart, just
-inside the 0.05 ns. The buffer SRAMs' clock pins are clocked up to 0.6 ns
-ahead of the registers around them, outside these figures. ``pclk`` has no
-insertion target, and the timing model of run 060 gives 0.63 to 0.74 ns at
-slow.
+Every figure meets its target. The slice pins lie 0.010 ns apart, because
+the top's ECO trims them on its own extraction by resizing the cells of the
+delay chains in front of each pin. The buffer SRAMs' clock pins are clocked
+up to 0.6 ns ahead of the registers around them, outside these figures.
+``pclk`` has no insertion target, and the timing model of run 063 gives 0.64
+to 0.74 ns at slow.
 
 Supply
 ------
@@ -181,9 +181,9 @@ Chip straps that meet the taps keep 5 um from any parallel TopMetal2 line
 where either is wider than 5 um and they run side by side for more than
 50 um. The static drop is held to 2% a rail at 1.25 times the virus
 workload's power, which is 1.6% at that power, shared as 0.8% a level. In
-run 060 the slice reads 0.07% (VDD) and 0.10% (VSS) at 60.1 mW and the top
-0.29% and 0.31% at 277 mW. Added at each slice's supply pins and scaled by
-1.25, the two levels' drops reach 3.92 mV (0.33%) at worst, at ``u_slice2``
+run 063 the slice reads 0.06% (VDD) and 0.07% (VSS) at 61.1 mW and the top
+0.26% and 0.28% at 281 mW. Added at each slice's supply pins and scaled by
+1.25, the two levels' drops reach 3.56 mV (0.30%) at worst, at ``u_slice2``
 on VSS, against the 24 mV of the limit (``make ir-combined``). The drop from
 the pad ring to the taps is the chip's and is not included.
 
@@ -211,7 +211,7 @@ of one clock only, so there are no lockup latches. The registers of the two
 reset synchronizers (four flops) are the only ones off the chains. The SRAMs
 are not tested through scan, and their BIST ports are tied off inside.
 
-.. table:: Scan chains (``make scan-check-top``, run 060 database)
+.. table:: Scan chains (``make scan-check-top``, run 063 database)
 
    ==========  ==============================  =====  ======================  ==============
    Chains      Ports                           Clock  Registers               Length
@@ -286,7 +286,7 @@ checks, and the bound between the clocks drops their hold check.
 The scan shift testbench keeps the rule itself. Before its flush it makes
 one capture as above, with each change 1 ns after an edge, and it fails when
 any of its own ``scan_en`` changes breaks the rule. ``make scan-check`` and
-``make scan-check-top`` pass with it on the final databases of run 060, and
+``make scan-check-top`` pass with it on the final databases of run 063, and
 ``make scan-check-bad`` and
 ``scan-check-top-bad`` show it failing with the changes moved to 20 ns after
 an edge (too close to the next) and to the edge itself.
@@ -351,7 +351,7 @@ project's SDC as the flow does once the clock tree is built
 ``write_sdc``. The clocks are propagated in the written file, and every input
 and output delay names the clock pin of the register nearest the mean arrival
 as its ``-reference_pin``. For example, the top's compare inputs count their
-3.3 ns from the clock at ``u_packetizer.parity_error_count[5]$_DFF_PN0_/CLK``. Because
+3.3 ns from the clock at ``u_packetizer.g_counter[28].count[21]$_DFF_PN0_/CLK``. Because
 that pin lies inside the block, the file times the level's netlist with its
 SPEF, not the Liberty models.
 
@@ -363,7 +363,7 @@ outputs within 1 ps of the project's SDC on the database. Otherwise the target
 fails. We time the project's SDC on the database and not on the netlist,
 because on a netlist alone the helper cannot tell macros from registers. It
 then counts the SRAM and slice clock pins into the mean (for ``clk`` at the
-top, 5.074 ns against the 5.078 ns that sign-off measures) and picks another
+top, 5.161 ns against the 5.165 ns that sign-off measures) and picks another
 reference pin.
 
 .. table:: Worst slack at slow, the same for both SDC files of a mode
@@ -371,10 +371,10 @@ reference pin.
    ================  ======  ==========  =========
    Level             Mode    Setup (ns)  Hold (ns)
    ================  ======  ==========  =========
-   ``cistus_slice``  func    +0.073      +0.252
-   ``cistus_slice``  shift   +26.388     +0.252
-   ``cistus_flc``    func    +0.031      +0.042
-   ``cistus_flc``    shift   +1.020      +0.160
+   ``cistus_slice``  func    +0.031      +0.239
+   ``cistus_slice``  shift   +26.218     +0.239
+   ``cistus_flc``    func    +0.047      +0.077
+   ``cistus_flc``    shift   +0.846      +0.191
    ================  ======  ==========  =========
 
 ``make handoff-bad`` shows the target refusing a missing sign-off run and the
@@ -384,7 +384,7 @@ sources the helper, a copy without its reference pins, whose budgets then
 count from the clock port, and a copy whose reference pins are not in the
 netlist.
 
-The current views come from the final databases of run 060, written by
+The current views come from the final databases of run 063, written by
 ``make handoff``. The top's views take the slice's from the top's own copy
 (``build/cistus_flc/slice_views``), which its sign-off read.
 

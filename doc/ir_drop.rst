@@ -5,9 +5,9 @@ Static IR drop
    figures in the tables below come from that run's sign-off folder.
 
 .. |slice before| replace:: run 052
-.. |slice after| replace:: run 060
+.. |slice after| replace:: run 063
 .. |top before| replace:: run 056
-.. |top after| replace:: run 060
+.. |top after| replace:: run 063
 
 Both levels draw their supply from TopMetal1 down to the Metal1 rails. A
 slice exports its TopMetal1 straps as its supply pins, and the top continues
@@ -20,7 +20,7 @@ power, shared between the levels, so each level is signed off at 0.8% of
 Sign-off's ``ir`` check solves each net over the virus window. The slice is
 fed at its TopMetal1 pins, which it takes as ideal. The top is fed at its
 six taps a rail and counts each slice as one block at the power of the slice's
-own run (59.9 mW in |slice before|, 60.1 mW in |slice after|), 277 mW in all.
+own run (59.9 mW in |slice before|, 61.1 mW in |slice after|), 281 mW in all.
 The check writes ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` (one row
 for each supply terminal of each instance) and the current of every grid
 segment beside them, and every figure on this page is read from those files.
@@ -37,15 +37,18 @@ segment beside them, and every figure on this page is read from those files.
 Run 054 was the top's first sign-off on the first grid (7.24% and 5.55%). Its
 current table gave the cause, but its voltage files were not kept, so the top
 before the change is shown with run 056, a clean build of the same grid (7.23%
-and 5.55%). Run 060 is a clean run of ``make signoff`` at both levels. Its
-slice came out identical to run 058's, layout and voltage files alike. Its top
+and 5.55%). Run 063 is a clean run of ``make signoff`` at both levels. Its
+slice has the head-queue fall-through, and with it a new placement and clock
+tree on the grid of run 060, with the same via and strap counts. Its top
 has the two buffer SRAMs about 750 um apart at the north edge, at x 1,879.68
 and 3,330.24 um (run 058 had them 40 um apart, centred). The merge fence, with
 the slice queues and the top merge, fills the gap between them at the band's
 full height, and the packetizer and the packet buffer logic sit in the band
 under each SRAM. The top's rows, in the gap too, are cut into pieces of about
 195 um, and the Metal1 rails follow them with 1.92 um between pieces. The rest
-of the grid is that of ``6a6dbed``.
+of the grid is that of ``6a6dbed``. The top's floorplan and grid are those of
+run 060, and its cells were placed and its clock tree built again around the
+new slice.
 
 Reading the maps
 ----------------
@@ -73,52 +76,72 @@ Slice
 
 .. figure:: images/cistus_slice_ir_after.png
 
-   Slice, VDD, |slice after|: worst 0.881 mV.
+   Slice, VDD, |slice after|: worst 0.733 mV.
 
-The slice has no Metal5 over its rows, so the current reaches the Metal1
-rails only through the via stacks under its TopMetal1 pins. The drop
-therefore runs in horizontal bands, and it is worst in cells midway between
-two pins of their net, wherever the rows there draw the most. The worst spot
-of each rail lies within 13 um of such a midpoint in both runs.
+The slice has no Metal5 over its rows, so the current reaches the Metal1 rails
+only through the via stacks under its TopMetal1 pins. The drop therefore runs
+in horizontal bands, and it is worst in cells midway between two pins of their
+net, wherever the rows there draw the most. The worst spots of
+|slice before| lie within 13 um of such a midpoint, and so does the worst VSS
+spot of |slice after| (7 um). The worst VDD spot of |slice after| is 10 um from
+a pin instead, where two buffers of the main clock tree
+(``clkbuf_2_0_0_clk`` and ``clkbuf_2_1_0_clk``) stand within 15 um of each
+other. The via stack under that pin carries 48.6 uA on this row, the most of
+any VDD stack in the slice and four times the median (12.3 uA).
 
 .. table:: Worst spots of the slice (slice coordinates, um)
 
    ===============  ====  =======  ==========  ===========================================
    Run              Rail  Drop     Where       What
    ===============  ====  =======  ==========  ===========================================
-   |slice after|    VDD   0.881    (451, 242)  run encoders of channels 0 and 1, 100 um
-                                               above the read-out edge of SRAM 0, midway
-                                               between the VDD pins at x 431.3 and 492.7
-   |slice after|    VDD   0.777    (220, 499)  run encoders of channels 4 and 5
-   |slice after|    VDD   0.717    (727, 438)  slice merge (``u_merge``) at the centre of
-                                               the band, with the root clock buffer
-                                               ``clkbuf_0_clk`` and ``delaybuf_29_clk``
-   |slice after|    VSS   1.170    (628, 586)  head queue of channel 5 with the clock
-                                               buffer pair ``clkbuf_5_12_0_clk_regs`` and
-                                               ``clkbuf_5_13_0_clk_regs``, 142 um below
-                                               SRAM 2's read-out edge, midway between the
-                                               VSS pins at x 584.8 and 646.2
-   |slice after|    VSS   0.735    (445, 238)  run encoder of channel 1 and its start
-                                               clock buffer
-   |slice before|   VDD   0.646    (453, 241)  the same encoders, midway between the VDD
-                                               pins at x 422.2 and 482.2
+   |slice after|    VDD   0.733    (380, 431)  head queue of channel 1 with the clock
+                                               buffers ``clkbuf_2_1_0_clk`` and
+                                               ``clkbuf_2_0_0_clk`` (47 and 49 uW) and
+                                               ``delaybuf_33_clk``, at the centre of the
+                                               band, 10 um east of the VDD pin at x 369.9
+   |slice after|    VDD   0.721    (965, 242)  run encoders of channels 2 and 3 with
+                                               ``clkbuf_5_17_0_clk_regs``, 101 um above
+                                               the read-out edge of SRAM 1, near the
+                                               midpoint of the VDD pins at x 922.5 and 983.9
+   |slice after|    VDD   0.699    (275, 235)  run encoder of channel 1 with
+                                               ``clkbuf_5_1_0_clk_regs``
+   |slice after|    VSS   0.849    (868, 246)  run encoder of channel 2 with
+                                               ``clkbuf_5_16_0_clk_regs``,
+                                               ``clkbuf_leaf_16_clk`` and
+                                               ``delaybuf_9_clk`` (105 uW), 105 um above
+                                               SRAM 1's read-out edge, midway between the
+                                               VSS pins at x 830.4 and 891.8
+   |slice after|    VSS   0.679    (753, 435)  slice merge (``u_merge``) at the centre of
+                                               the band, with the root clock buffers
+                                               ``clkbuf_regs_0_clk`` and
+                                               ``clkbuf_0_clk_regs``
+   |slice before|   VDD   0.646    (453, 241)  run encoders of channels 0 and 1, midway
+                                               between the VDD pins at x 422.2 and 482.2
    |slice before|   VSS   0.686    (366, 230)  run encoder of channel 0 with
                                                ``clkbuf_5_1_0_clk_regs``, midway between
                                                the VSS pins at x 332.2 and 392.2
    ===============  ====  =======  ==========  ===========================================
 
 The SRAM read-out edges are not among them. The worst cell within 40 um of
-a read-out edge reads 0.52 mV on the south edge and 0.37 mV on the north edge
-in |slice after|, against 0.88 mV overall, and the SRAMs' own supply
+a read-out edge reads 0.50 mV on the south edge and 0.43 mV on the north edge
+in |slice after|, against 0.73 mV overall, and the SRAMs' own supply
 terminals read 0.054 mV (VDD) and 0.070 mV (VSS). The pin edges of the slice
 have no rows.
 
-The slice's drop rose with the new grid, by 0.235 mV on VDD and 0.484 mV on
-VSS, and stays under an eighth of its limit. The grid was changed for the
-top's sake. Its via stacks are 6 cuts wide where the old ones took the full
-width of a 3.2 um pin (8 cuts), and the VDD spot rose by 36% in place. On
-VSS the pins moved by 1.4 um a pitch, which put channel 5's head queue and its
-clock buffer pair midway between two VSS pins.
+The slice's worst drop is 0.087 mV (VDD) and 0.163 mV (VSS) above
+|slice before|, under a tenth of its limit. The grid was changed for the top's
+sake. Its via stacks are 6 cuts wide where the old ones took the full width of
+a 3.2 um pin (8 cuts), and run 060, the last slice before the fall-through,
+read 36% more than |slice before| at the VDD spot of both (0.881 mV).
+
+The head-queue fall-through left the grid as it was and changed the placement
+and the clock tree. The slice draws 61.1 mW instead of 60.1 mW in run 060, and
+its mean drop moved from 0.198 to 0.200 mV (VDD) and from 0.193 to 0.197 mV
+(VSS). The worst cells fell, from 0.881 to 0.733 mV on VDD and from 1.170 to
+0.849 mV on VSS, because the clock buffers were placed anew. Run 060's VSS
+spot held the buffer pair ``clkbuf_5_12_0_clk_regs`` and
+``clkbuf_5_13_0_clk_regs`` (92 uW) midway between two VSS pins. That place now
+holds one 27 uW buffer and reads 0.40 mV, and run 060's VDD spot reads 0.64 mV.
 
 Top
 ---
@@ -129,7 +152,7 @@ Top
 
 .. figure:: images/cistus_flc_ir_after.png
 
-   Top, VDD, |top after|: worst 3.42 mV.
+   Top, VDD, |top after|: worst 3.14 mV.
 
 Before the change the worst places were the slices themselves. The top's
 TopMetal1 straps stopped at the slices' halos, the slices' pins stopped
@@ -140,8 +163,8 @@ TopMetal1 straps in the channels at x 1,491.64 and 4,440.04 um, 55 mA each.
 The strip and the band at the ends of those two straps came next.
 
 After the change the map is nearly flat. The worst six places on each rail lie
-within 0.37 mV (VDD) and 0.63 mV (VSS) of the worst, all in the top's own logic
-along the buffer SRAMs' read-out edges (within 25 um) or in the merge fence
+within 0.15 mV (VDD) and 0.27 mV (VSS) of the worst, all in the top's own logic
+along the buffer SRAMs' read-out edges (within 35 um) or in the merge fence
 between them, where the packet buffer's registers, the hold cells on the SRAM
 inputs and the clock tree's largest buffers are densest. The slices' terminals
 read less than the top's own cells. The two middle slices, which have the SRAMs
@@ -150,71 +173,80 @@ and the fence above them, read 0.2 to 0.5 mV more than the outer two.
 Moving the buffer SRAMs apart moved the band's drop with them. In run 058 they
 stood on either side of the north edge's centre taps (x 2,960.2 um), which gave
 34.2 mA (VDD) and 35.1 mA (VSS). Now the fence stands under those taps, which
-give 29.4 mA a rail, and the SRAMs' terminals, about 730 um from them, rose
-from 1.65 to 1.83 mV to 2.00 to 2.10 mV (VDD) and from 1.66 and 1.72 mV to 2.04
-and 2.07 mV (VSS). Averaged over 200 um columns, the band reads 2.0 to 2.4 mV
-under the SRAMs in both runs, and 1.5 to 1.7 mV in the fence, where the SRAMs'
-inner halves read 2.0 to 2.1 mV before. The worst spots followed the packet
-buffer logic to the new read-out edges, except the worst VDD cell, which is in
-the fence.
+give 29.8 mA a rail, and the SRAMs' terminals, about 730 um from them, rose
+from 1.65 to 1.83 mV to 2.03 to 2.13 mV (VDD) and from 1.66 and 1.72 mV to 2.07
+and 2.11 mV (VSS). Averaged over 200 um columns, the band reads 2.0 to 2.3 mV
+under the SRAMs (2.0 to 2.4 mV in run 058), and 1.6 to 2.0 mV in the fence,
+where the SRAMs' inner halves read 2.0 to 2.1 mV before. The worst spots
+followed the packet buffer logic to the new read-out edges, and the second
+spot of each rail is in the fence.
 
-Each of the top's own worst spots in the table below lies between the end of a
-Metal1 rail piece and the piece's first or last via stack, 34 to 53 um from
-that stack, so it draws its current from one side only. A piece draws only
-through its own stacks, about 14 ohm each from Metal1 to TopMetal1 (four via
-levels of six cuts at 20 ohm a cut, and TopVia1). The VSS piece at y 1,024.4 um
-under the east SRAM carries 263 uW: the packet buffer's registers, the hold
-cells on the SRAM inputs and five clock buffers of 28 to 44 uW, the largest two
-at its east end. Its three stacks carry 66 to 84 uA each, against 5 to 9 uA on
-the next piece, so its cells read 2.9 to 3.2 mV at the stacks, where the next
-piece reads 2.1 mV, and 3.67 mV at the east end. On VDD,
-``clkbuf_3_5_2_clk_regs`` draws 87 of its piece's 91 uW, 17 um east of its last
-stack, and the cells from it to the piece's end read 3.42 mV against 2.51 mV at
-the stack. Run 058's heaviest VSS pieces along the old read-out edges carried
-as much (262 and 258 uW) and read 3.09 and 3.12 mV. Run 055, on the same grid
-with whole rails and another placement, read 2.74 mV and 2.95 mV, so the cut
-rails likely account for part of the rise since then, but no run separates them
-from the placement.
+From run 060 to |top after| the slices' terminals rose by 0.024 to 0.034 mV,
+in step with the slices' 1 mW more each. The top's own worst cells fell by
+0.29 mV (VDD) and 0.28 mV (VSS), because the new placement put its largest
+clock buffers elsewhere. Run 060's worst VDD cell stood 27 um from
+``clkbuf_3_5_2_clk_regs`` (87 uW), which is now placed about 90 um away, and
+that place reads 2.32 mV. Run 060's worst VSS piece, under the east SRAM, now
+carries 227 uW instead of 263 uW and reads 3.13 mV.
+
+All but one of the top's own worst spots in the table below lie between the end
+of a Metal1 rail piece and the piece's first or last via stack, 27 to 50 um
+from that stack, so they draw their current from one side only. A piece draws
+only through its own stacks, about 14 ohm each from Metal1 to TopMetal1 (four
+via levels of six cuts at 20 ohm a cut, and TopVia1). The VSS piece at y
+1,024.4 um under the west SRAM carries 252 uW: the packet buffer's write
+register, the hold cells on the SRAM inputs and five clock buffers of 26 to 40
+uW. Its three stacks carry 50 to 91 uA each, against 34 to 42 uA on the next
+piece east, so its cells read 2.7 to 3.25 mV at the stacks and 3.39 mV at the
+east end, where the next piece begins, 2.6 um away, at 2.44 mV. In the fence,
+``clk_sram_trunk_5`` draws 80 of its piece's 135 uW at the piece's west end, 43
+um before the first stack, and the cells there read 3.20 mV against 2.29 mV at
+the piece's other two stacks. Run 058's heaviest VSS pieces along the old
+read-out edges carried as much (262 and 258 uW) and read 3.09 and 3.12 mV. Run
+055, on the same grid with whole rails and another placement, read 2.74 mV and
+2.95 mV, so the cut rails likely account for part of the rise since then, but
+no run separates them from the placement.
 
 .. table:: Worst spots of the top (die coordinates, um; slices span y 30.2 to 899.6)
 
    ============  ====  =======  ============  ===============================================
    Run           Rail  Drop     Where         What
    ============  ====  =======  ============  ===============================================
-   |top after|   VDD   3.421    (3148, 975)   slice 2's queue (``g_queue[2]``) in the merge
-                                              fence with ``clkbuf_3_5_2_clk_regs``, 75 um
-                                              above slice 2, at the east end of a rail piece,
-                                              53 um past its last stack
-   |top after|   VDD   3.156    (2369, 1021)  ``clk_sram_trunk_4`` and the packetizer's
-                                              write-behind register, 14 um below the
-                                              read-out edge of the west buffer SRAM, 50 um
-                                              before its rail piece's first stack
-   |top after|   VDD   3.145    (3355, 1028)  packet buffer's write and capture clock buffers
-                                              (``clkbuf_0_u_packet_buffer.u_write_gate.gated_clk_split2``)
-                                              and a read register, 7 um below the read-out
-                                              edge of the east buffer SRAM, 46 um before its
-                                              rail piece's first stack
-   |top after|   VDD   1.54     slice         slices' terminals: 1.701, 2.009, 1.975, 1.542
-                       to 2.01  centres       (``u_slice0`` to ``u_slice3``)
-   |top after|   VSS   3.668    (3543, 1025)  ``clkbuf_leaf_31_clk``, ``delaybuf_13_clk``
-                                              and hold cells on the SRAM inputs, 10 um below
-                                              the read-out edge of the east buffer SRAM, at
-                                              the east end of a rail piece, 50 um past its
-                                              last stack (3.135 mV at (3482, 1024) on the
-                                              same piece)
-   |top after|   VSS   3.279    (2545, 1024)  packet buffer's write register (``write_beat``)
-                                              and hold cells on the SRAM inputs, 11 um below
-                                              the read-out edge of the west buffer SRAM,
-                                              34 um past its rail piece's last stack
-                                              (3.229 mV at (2484, 1024) on the same piece,
-                                              with ``clkbuf_3_6_1_clk``)
-   |top after|   VSS   3.037    (3756, 1010)  packet buffer's capture clock
-                                              (``clkbuf_0_u_packet_buffer.capture_clk_split3``)
-                                              and read registers, 25 um below the read-out
-                                              edge of the east buffer SRAM, 45 um before its
-                                              rail piece's first stack
-   |top after|   VSS   1.67     slice         slices' terminals: 1.670, 1.919, 1.967, 1.697
-                       to 1.97  centres
+   |top after|   VDD   3.135    (2369, 1020)  ``clk_sram_trunk_4`` and hold cells on the
+                                              SRAM inputs, 14 um below the read-out edge
+                                              of the west buffer SRAM, at the west end of
+                                              a rail piece, 50 um before its first stack
+   |top after|   VDD   3.069    (2762, 1043)  slice 0's queue (``g_queue[0]``) and the top
+                                              merge's output register in the merge fence,
+                                              with ``clkbuf_3_6_0_clk`` and
+                                              ``clkbuf_0_u_top_merge.output_clk_split1``,
+                                              at the east end of a rail piece, 36 um past
+                                              its last stack
+   |top after|   VDD   2.985    (3418, 1020)  packet buffer's read register (``read_beat``)
+                                              with ``clkbuf_leaf_31_clk``, 15 um below the
+                                              read-out edge of the east buffer SRAM, 16 um
+                                              past its rail piece's first stack (2.982 mV
+                                              at the piece's west end, 52 um before that
+                                              stack, with ``delaybuf_23_clk``)
+   |top after|   VDD   1.57     slice         slices' terminals: 1.725, 2.039, 2.009, 1.567
+                       to 2.04  centres       (``u_slice0`` to ``u_slice3``)
+   |top after|   VSS   3.393    (2546, 1024)  packet buffer's write register (``write_beat``)
+                                              and hold cells on the SRAM inputs, with
+                                              ``clkbuf_0_u_packetizer.held_clk_split1``,
+                                              11 um below the read-out edge of the west
+                                              buffer SRAM, 35 um past its rail piece's
+                                              last stack and on to the piece's east end
+   |top after|   VSS   3.200    (2959, 1024)  ``clk_sram_trunk_5`` and ``delaybuf_25_clk``
+                                              in the merge fence, under the north edge's
+                                              centre taps, at the west end of a rail
+                                              piece, 43 um before its first stack
+   |top after|   VSS   3.173    (2354, 1002)  packetizer's held record (``held_body``) with
+                                              ``clkbuf_0_u_packetizer.held_clk`` and
+                                              ``delaybuf_51_clk``, 33 um below the read-out
+                                              edge of the west buffer SRAM, 27 um past its
+                                              rail piece's last stack
+   |top after|   VSS   1.69     slice         slices' terminals: 1.694, 1.949, 2.000, 1.725
+                       to 2.00  centres
    |top before|  VDD   86.8     slice         slices' terminals: 86.56, 86.69, 86.69, 86.80
                                 centres
    |top before|  VDD   31.2     (1490, 23)    south strip at the channel strap x 1,491.64
@@ -239,7 +271,7 @@ with the first grid and 1.08 mV and 1.35 mV with the new one.
 No clock buffer was moved, split or resized for IR drop. The slice's tree was
 built again by the same script, and the clock changes at the top came from
 its ECO for insertion delay and hold. The clock-buffer clusters above read
-at most 3.7 mV at the top and 1.2 mV in the slice, under 39% of the limit.
+at most 3.4 mV at the top and 0.85 mV in the slice, under 36% of the limit.
 
 .. list-table:: Slice, |slice before| to |slice after|
    :header-rows: 1
@@ -252,11 +284,11 @@ at most 3.7 mV at the top and 1.2 mV in the slice, under 39% of the limit.
    * - TopMetal1 pins (``flow/cistus_slice/pdn.tcl``)
      - 3.2 um, VDD and VSS 30 um apart (60 um a net), 24 a net, ending 3.56 um inside the edges
      - 10 um, 30.7 um apart (61.4 um a net, a 24th of the slice pitch at the top), 23 VDD and 24 VSS, from edge to edge, VSS first
-     - worst cells 0.646, 0.686 to 0.881, 1.170 mV
+     - worst cells 0.646, 0.686 to 0.733, 0.849 mV
    * - Via stacks from Metal1 to TopMetal1
      - 8 cuts wide (3.16 um), 1,824 VDD and 1,848 VSS stacks
      - 6 cuts wide (2.34 um), 1,748 VDD and 1,848 VSS stacks
-     - the same cells; the VDD spot rose 37% in place
+     - the same cells; the busiest stacks carry 48.6 uA (VDD) and 51.5 uA (VSS)
    * - TopVia1 over the SRAMs (Metal5 to TopMetal1)
      - 2,238 VDD and 2,280 VSS vias, 7,956 and 8,136 cuts
      - 2,144 and 2,280 vias, 19,200 and 20,592 cuts
@@ -276,7 +308,7 @@ at most 3.7 mV at the top and 1.2 mV in the slice, under 39% of the limit.
    * - Total
      -
      -
-     - 0.646, 0.686 to 0.881, 1.170 mV (0.05%, 0.06% to 0.07%, 0.10%)
+     - 0.646, 0.686 to 0.733, 0.849 mV (0.05%, 0.06% to 0.06%, 0.07%)
 
 .. list-table:: Top, |top before| to |top after|
    :header-rows: 1
@@ -289,15 +321,15 @@ at most 3.7 mV at the top and 1.2 mV in the slice, under 39% of the limit.
    * - TopMetal1 straps (``flow/cistus_flc/pdn.tcl``)
      - 2.2 um every 75.6 um a net, over the top's rows only, stopping at the slices' halos
      - 10 um every 61.4 um a net, set on the slices' pins, through the south strip, the channels and the north band
-     - south strip 31.2, 37.0 to 2.40, 2.23 mV; north band 27.2, 24.5 to 3.42, 3.67 mV
+     - south strip 31.2, 37.0 to 2.75, 2.21 mV; north band 27.2, 24.5 to 3.14, 3.39 mV
    * - TopMetal1 joins to the slices' pins (``flow/cistus_flc/pdn_join.tcl``)
      - none, so the slices' current took the two channel straps (55 mA each)
      - 376 (184 VDD, 192 VSS), at both ends of every pin, on the slices' south and north edges
-     - slices' terminals 86.8, 66.6 to 2.01, 1.97 mV; largest TopMetal1 current 55 to 9.0 mA (VDD)
+     - slices' terminals 86.8, 66.6 to 2.04, 2.00 mV; largest TopMetal1 current 55 to 9.1 mA (VDD)
    * - TopMetal2 pairs
      - 20 pairs of 10 um straps, 6 um apart, every 59.89 um
      - 19 pairs of 16 um straps, 6 um apart, every 62.75 um
-     - largest TopMetal2 current 33.5 to 29.5 mA (VDD)
+     - largest TopMetal2 current 33.5 to 29.9 mA (VDD)
    * - TopVia2 to the slices' pins
      - 1,344 vias a net, 5 cuts each (6,720 cuts)
      - 1,330 VDD and 1,344 VSS vias, 52,280 and 53,760 cuts
@@ -321,7 +353,7 @@ at most 3.7 mV at the top and 1.2 mV in the slice, under 39% of the limit.
    * - Total
      -
      -
-     - 86.8, 66.6 to 3.42, 3.67 mV (7.23%, 5.55% to 0.29%, 0.31%)
+     - 86.8, 66.6 to 3.14, 3.39 mV (7.23%, 5.55% to 0.26%, 0.28%)
 
 Counts of vias and straps are taken from the sign-off databases of the runs
 named (``layout/final.odb``). The currents are the largest single segments in
@@ -347,17 +379,17 @@ in ``tests/cases/ir_combined_bad/``.
    ==========  ====  ===========  ===========  =====  ===========  ========
    Slice       Rail  Top at pins  Slice worst  Sum    Times 1.25   Of 24 mV
    ==========  ====  ===========  ===========  =====  ===========  ========
-   u_slice0    VDD   1.701        0.881        2.582  3.227        13.4%
-   u_slice1    VDD   2.009        0.881        2.890  3.612        15.1%
-   u_slice2    VDD   1.975        0.881        2.856  3.570        14.9%
-   u_slice3    VDD   1.542        0.881        2.423  3.029        12.6%
-   u_slice0    VSS   1.670        1.170        2.840  3.550        14.8%
-   u_slice1    VSS   1.919        1.170        3.089  3.861        16.1%
-   u_slice2    VSS   1.967        1.170        3.137  3.921        16.3%
-   u_slice3    VSS   1.697        1.170        2.867  3.584        14.9%
+   u_slice0    VDD   1.725        0.733        2.458  3.072        12.8%
+   u_slice1    VDD   2.039        0.733        2.772  3.465        14.4%
+   u_slice2    VDD   2.009        0.733        2.742  3.427        14.3%
+   u_slice3    VDD   1.567        0.733        2.300  2.875        12.0%
+   u_slice0    VSS   1.694        0.849        2.543  3.179        13.2%
+   u_slice1    VSS   1.949        0.849        2.798  3.498        14.6%
+   u_slice2    VSS   2.000        0.849        2.849  3.561        14.8%
+   u_slice3    VSS   1.725        0.849        2.574  3.217        13.4%
    ==========  ====  ===========  ===========  =====  ===========  ========
 
-The worst is 3.92 mV (0.33%) on VSS at ``u_slice2``. With the first grid
+The worst is 3.56 mV (0.30%) on VSS at ``u_slice2``. With the first grid
 (|top before| and its slice) the same check fails on every slice and rail,
 at up to 109.3 mV (9.1%).
 
@@ -369,6 +401,6 @@ so the voltage along a pin, between its joins and its TopVia2 crossings, is in
 neither figure and has not been measured. The top's own cells
 are held to their 0.8% by sign-off and are not part of the combined check.
 The after figures of both levels come from one clean run of ``make signoff``
-(run 060, whose slice equals run 058's), and the before figures from the runs
-named. The buffer SRAMs moved together with a new placement of the north band,
-and no run separates the two in the comparison with run 058.
+(run 063), and the before figures from the runs named. The buffer SRAMs moved
+together with a new placement of the north band, and no run separates the two
+in the comparison with run 058.

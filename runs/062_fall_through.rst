@@ -91,6 +91,7 @@ Builds in the project's build folder
    062      ``82d15b9``     fall-through               +0.048    +0.033       57.3%
    062b     ``3c00213``     free count OR              -0.145    +0.033       57.2%
    062d     ``34e9fba``     ECO extraction rounds      -0.039    (as 062b)    57.2%
+   062f     ``3e26ab1``     ECO setup uncertainty      +0.031    +0.047       57.2%
    =======  ==============  =========================  ========  ===========  ========
 
 Build 062b missed setup at u_pair2's read address, behind a hold delay cell
@@ -105,7 +106,10 @@ sign-off (+0.181 against -0.039 ns in build 062d). The ECO now repairs setup
 on its own extraction after the reroute (``34e9fba``), puts the setup
 uncertainty back at the SRAM clock pins, and lets a read address's hold
 delay cell give way to a smaller one where setup is short and sign-off's
-hold keeps 0.1 ns.
+hold keeps 0.1 ns. Its rounds read -0.039 and then +0.031 ns, and
+sign-off of build 062f passed every check but ``record`` (figures of a new
+build), DRC in 1,114 s with three threads. Run 063, a clean ``make
+signoff`` of ``3e26ab1``, built the same slice.
 
 Utilization
 -----------

@@ -67,3 +67,10 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells
 060_clean_top,2026-12-26 09:01,top sign-off in make signoff of 0151fb8 (SIGNOFF OPEN on levels only; 14 of 14 make signoff steps pass),0.031,0.000,0.036,0,0,385671,,18969
 060_release,2026-12-26 09:30,signoff run --release on run 060's builds (slice FAIL on the order miss; top FAIL on levels alone),0.031,0.000,0.036,0,0,385671,,18969
 061_clean_signoff,2026-12-26 11:22,make signoff of cbc86bc without a pull (14 of 14 steps pass; every sign-off figure equal to run 060),0.031,0.000,0.036,0,0,385671,,18969
+062_slice_fall_through,2026-12-26 12:50,slice build and sign-off of 82d15b9 in the build folder (fall-through; all pass but bench on the old pair_turn check),0.048,0.000,0.033,0,0,493005,57.3,29136
+062b_slice_free_count,2026-12-26 13:35,slice build of 3c00213 in the build folder (sign-off setup -0.145 ns at u_pair2 B_ADDR behind a hold delay cell),-0.145,,0.033,0,0,492180,57.2,29044
+062d_slice_eco_rounds,2026-12-26 14:10,slice ECO of 34e9fba with extraction rounds (sign-off -0.039 ns; flow SDC left the SRAM pins without setup uncertainty),-0.039,,0.033,0,,,57.2,
+062f_slice_eco_uncertainty,2026-12-26 14:55,slice ECO of 3e26ab1 (setup uncertainty back at the SRAM pins; full sign-off passes but record),0.031,0.000,0.047,0,0,492506,57.2,29057
+063_clean_slice,2026-12-26 15:35,slice sign-off in make signoff of 3e26ab1 (SIGNOFF PASS),0.031,0.000,0.047,0,0,492506,57.2,29057
+063_clean_top,2026-12-26 16:30,top sign-off in make signoff of 3e26ab1 (SIGNOFF PASS; 14 of 14 make signoff steps pass),0.047,0.000,0.011,0,0,384254,,18818
+063_release,2026-12-26 16:50,signoff run --release on run 063's builds (SIGNOFF PASS at both levels: slice 30 checks, top 31),0.047,0.000,0.011,0,0,384254,,18818

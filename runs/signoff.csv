@@ -1,33 +1,33 @@
 name,figure,value
-cistus_flc,bench_cycles,23390
+cistus_flc,bench_cycles,23357
 cistus_flc,bench_power_from_ns,648
 cistus_flc,bench_power_to_ns,2518
 cistus_flc,bench_records_per_kcycle,1000
-cistus_flc,cell_area_um2,385671
+cistus_flc,cell_area_um2,384254
 cistus_flc,core_area_um2,6.90608e+06
 cistus_flc,die_area_um2,6.95981e+06
-cistus_flc,excepted_endpoints,3580
+cistus_flc,excepted_endpoints,3558
 cistus_flc,exceptions,17
-cistus_flc,hold_slack_ns,0.036367
+cistus_flc,hold_slack_ns,0.010869
 cistus_flc,max_delays_ns,10
 cistus_flc,period_ns,7.299
-cistus_flc,power_mw,276.853
-cistus_flc,setup_slack_ns,0.030516
+cistus_flc,power_mw,281.119
+cistus_flc,setup_slack_ns,0.046867
 cistus_flc,synth_cells,13276
-cistus_flc,timed_endpoints,16471
-cistus_flc,wire_length_um,1.90429e+06
-cistus_slice,bench_power_from_ns,51
+cistus_flc,timed_endpoints,16460
+cistus_flc,wire_length_um,1.9132e+06
+cistus_slice,bench_power_from_ns,131
 cistus_slice,bench_power_to_ns,1942
-cistus_slice,bench_record_latency_cycles,7
-cistus_slice,cell_area_um2,485305
+cistus_slice,bench_record_latency_cycles,4
+cistus_slice,cell_area_um2,492506
 cistus_slice,core_area_um2,1.24601e+06
 cistus_slice,die_area_um2,1.26362e+06
 cistus_slice,excepted_endpoints,0
 cistus_slice,exceptions,2
-cistus_slice,hold_slack_ns,0.049893
+cistus_slice,hold_slack_ns,0.047276
 cistus_slice,period_ns,7.299
-cistus_slice,power_mw,60.1151
-cistus_slice,setup_slack_ns,0.072562
-cistus_slice,synth_cells,22448
+cistus_slice,power_mw,61.0732
+cistus_slice,setup_slack_ns,0.030926
+cistus_slice,synth_cells,23379
 cistus_slice,timed_endpoints,15998
-cistus_slice,wire_length_um,1.36044e+06
+cistus_slice,wire_length_um,1.40116e+06
