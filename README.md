@@ -121,8 +121,8 @@ Open:
 - The slice's utilization is 57.2% against the 56% target, above the 57.0%
   allowed for the fall-through. The two 32-bit head-queue inputs of a pair
   cost about 1,300 um2 of AND-OR gates rather than the 1,150 um2 of
-  multiplexers estimated, and the clock tree came out 1,930 um2 larger;
-  nothing of the new logic could be removed
+  multiplexers estimated, and the clock tree came out 1,930 um2 larger.
+  Two changes to the new logic gave no area back in synthesis
   (`runs/062_fall_through.rst`). The outline stays.
 - The flow SDC's extra hold uncertainty at the slice's SRAM clock pins
   replaces the clock's setup uncertainty there from the clock tree on, so
@@ -137,7 +137,8 @@ Open:
 
 Noticed and left as they are: the flow's message numbers FLW-0931, 0932 and
 0942 are each used by two scripts; the slice's SRAMs have two supply
-terminals a rail in the IR files; the top bench's virus window opens at the
+terminals a rail in the IR files; the top's hold at fast, +0.011 ns, is the
+thinnest margin of run 063; the top bench's virus window opens at the
 burst's first cycle, before records reach the packet buffer.
 
 
@@ -172,6 +173,10 @@ fails where any of them fails. It takes about two and a quarter hours with
 (`scripts/stage_refresh.sh`), whatever their dates. The top builds from its
 own copy of the slice views (`build/cistus_flc/slice_views`), refreshed when
 a top target starts.
+
+A sign-off run outside `make signoff` needs `HOME` set: without it magic's
+extraction for LVS stopped with signal 11 (the release run of the slice in
+run 063), and `make signoff` gives the tools `build/home`.
 
 `make handoff` writes the hand-off views of both levels from the signed-off
 databases into `build/handoff/` (`doc/integration.rst`).
