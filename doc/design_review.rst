@@ -248,7 +248,9 @@ name them.
        meets full claims in the cycle of a pop is written through port A and
        read back later.
      - slice placement and sign-off setup at slow, with the pop-to-SRAM
-       paths read from the report (run 062)
+       paths read from the reports (runs 062 and 063: port A's enables start
+       at registers, the pop reaches only the read address, +0.051 ns at
+       sign-off)
    * - F4
      - The 32-bit input choice of eight head queues adds about 4,600 um2 of
        cells, about 0.6 points of utilization at the frozen outline.
@@ -256,4 +258,5 @@ name them.
      - The choice is 32 bits wide, since the epoch comes from the entry
        ahead. The utilization is measured at placement and stated against
        the 56% target, and the outline stays.
-     - slice placement and the project's layout check (run 062)
+     - slice placement and the project's layout check (run 063: 57.2%,
+       above the 57.0% allowed, listed in ``signoff/pending``)
