@@ -34,8 +34,9 @@ name them.
        the FIFO still has room, so one is lost, and the owed epoch record then
        costs dozens more.
      - high
-     - Three staging places a channel. A record is lost only when it cannot be
-       stored anywhere.
+     - Three staging places a channel, which the 256-cycle burst never fills
+       at any wrap. Port A busy for longer can still fill a staging queue
+       with room left in the FIFO (specification, FIFO pair).
      - slice bench ``test=burst_in_phase`` and ``test=burst_opposite``, with
        the wrap early, in the middle and late in the burst, and top bench
        ``test=virus``

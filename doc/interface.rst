@@ -77,14 +77,19 @@ free place in its staging queue when it is written. A staging queue fills
 while its FIFO has room only when the two channels of a pair keep port A busy
 in every cycle and epoch records collect behind their data records. With a
 count that advances by one each cycle, that takes more than one wrap of
-start cycle bits 15:0 within one such stretch. A record that finds its staging
-queue full is lost, a reserved data record included.
+start cycle bits 15:0 within one such stretch. A count that enters a new epoch
+at every run or every second run fills a staging queue within a few runs. A
+record that finds its staging queue full is lost, a reserved data record
+included. The channel then owes an epoch record at its next run, so while
+port A stays busy it loses a record at nearly every run, often the data
+record, and the stream can carry several of its epoch records with no data
+record between them.
 
 Every lost record (an epoch record refused at the start of a run, and the
 data record of a dropped run or one that found no place) raises the channel's
-``ovf_event`` bit for one cycle, in the cycle in which the record would have
-been written. After a loss the channel owes an epoch record, so a data record
-is never delivered behind a missing epoch record.
+``ovf_event`` bit for one cycle, in the cycle after the one in which the
+record would have been written. After a loss the channel owes an epoch
+record, so a data record is never delivered behind a missing epoch record.
 
 With all FIFOs empty at the start, every channel can fail on alternate valid
 cycles for 256 cycles, in any phase against its pair partner and with the
@@ -261,13 +266,22 @@ number wraps from 65535 to 0. A packet closes:
   once when PACKET_LENGTH is lowered to or below the number of records
   already in the open packet,
 * when IDLE_TIME is not zero and no record has arrived for IDLE_TIME cycles
-  since the last one, or
+  since the last one (a record that arrives IDLE_TIME cycles after the last
+  one still joins the packet), or
 * on a flush.
 
-A flush is held pending in the packetizer. It takes effect once no record has
-arrived for 32 consecutive cycles in which the packetizer could have accepted
-one, which is longer than the latency from an encoder to the packetizer
-without contention. The open packet is then closed, and the flush completes.
+IDLE_TIME counts every cycle in which no record is taken, also while a full
+buffer keeps records waiting. A new IDLE_TIME is compared from the second
+edge after the write takes effect. It counts from the last record also when
+it is written later, so a value below the cycles already passed closes the
+packet at once.
+
+A flush is held pending in the packetizer. It takes effect once, counted from
+the flush request, no record has arrived for 32 consecutive cycles in which
+the packetizer could have accepted one (as with IDLE_TIME, a record that
+arrives in the 32nd of those cycles still joins the packet). That is longer
+than the latency from an encoder to the packetizer without contention. The
+open packet is then closed, and the flush completes.
 A flush that finds no open packet completes without a beat. A second flush
 while one is pending is merged with it.
 
@@ -295,7 +309,10 @@ are byte addresses of 32-bit registers, and ``apb_addr[1:0]`` is ignored.
 Each transfer is passed to the register file in the ``clk`` domain by a
 four-phase handshake through two-flop synchronizers. At the nominal clocks a
 transfer has five to seven access cycles, the last with ``apb_ready`` high. A
-read returns the value at the ``clk`` edge that executes it.
+read returns the value at the ``clk`` edge that executes it. A write takes
+effect at the ``clk`` edge that executes it, before ``apb_ready`` rises.
+ENABLE, CHANNEL_ENABLE, FLUSH and PARITY_INJECT apply from the compare inputs
+of the next cycle.
 
 .. table:: Register map
 
@@ -361,14 +378,23 @@ The minimum length of each reset is four ``pclk`` periods (80 ns), which
 covers the other domain's two-flop synchronizer and the reset synchronizer in
 its own domain. No transfer is accepted while the logic behind it is in reset.
 
+A transfer is taken up at the ``pclk`` edge that ends its setup cycle, or at
+the fifth ``pclk`` edge after ``presetn`` rises if its setup cycle ends before
+that edge. It completes with ``apb_slverr`` high when the ``pclk`` side sees
+the ``clk`` domain in reset at that point. The fifth edge comes at most
+100 ns after the release of ``presetn``, so a transfer set up earlier has up
+to four more access cycles than the five to seven given under `APB`_. A
+``pclk`` cycle in which a reset ends counts as the first ``pclk`` cycle after
+it.
+
 Transfers that meet a reset:
 
 * While ``presetn`` is asserted ``apb_ready`` is low and no transfer is
   accepted.
-* A transfer that starts while the ``clk`` domain is in reset, or that is
-  in its access phase when ``rst_n`` asserts and has not yet been executed,
-  completes with ``apb_slverr`` high and read data 0, and a write has no
-  effect.
+* A transfer that is taken up while the ``pclk`` side sees the ``clk``
+  domain in reset, or that is in its access phase when ``rst_n`` asserts and
+  has not yet been executed, completes with ``apb_slverr`` high and read
+  data 0, and a write has no effect.
 * A read that the ``clk`` side has already executed when ``rst_n`` asserts
   may complete with ``apb_slverr`` low, and then returns the value that was
   read. The read data register is not cleared by ``rst_n``.
@@ -377,16 +403,24 @@ Transfers that meet a reset:
   address, data and direction as issued, since those registers are not reset
   by ``presetn``.
 * A transfer whose setup cycle comes in the first ``pclk`` cycle after
-  ``presetn`` ends is accepted and completes normally once the handshake is
-  ready.
+  ``presetn`` ends is taken up at the fifth ``pclk`` edge after ``presetn``
+  rises. It completes normally unless the ``pclk`` side sees the ``clk``
+  domain in reset at that edge, as it can when ``rst_n`` is released after
+  ``presetn``.
 * The ``pclk`` side sees the end of ``rst_n`` through its synchronizer at most
   three ``pclk`` periods after ``rst_n`` rises, and until then completes
-  transfers with ``apb_slverr`` high as above. A transfer whose setup cycle
-  comes in the first ``pclk`` cycle after ``rst_n`` ends therefore either
-  completes with ``apb_slverr`` high, read data 0 and no effect, or is
-  accepted and completes normally, depending on the phase of the two clocks.
-  One whose setup cycle starts three ``pclk`` periods or more after ``rst_n``
-  rises completes normally.
+  transfers with ``apb_slverr`` high as above. The flag that it synchronizes
+  is the output of the ``clk`` reset synchronizer, released at the second
+  ``clk`` edge after ``rst_n`` rises (at most 14.6 ns). The two-flop
+  synchronizer on ``pclk`` passes it within two ``pclk`` periods, because its
+  first flop can resolve to the old value only at an edge that comes just
+  after the change. That is 54.6 ns in all.
+* A transfer whose setup cycle comes in the first ``pclk`` cycle after
+  ``rst_n`` ends therefore either completes with ``apb_slverr`` high, read
+  data 0 and no effect, or is accepted and completes normally, depending on
+  the phase of the two clocks and on the edge at which it is taken up. One
+  taken up three ``pclk`` periods or more after ``rst_n`` rises completes
+  normally.
 
 Where requests meet
 -------------------

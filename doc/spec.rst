@@ -91,12 +91,13 @@ case that could need two is a flush, and the flush rule below avoids it.
 Admission protects the epoch that a data record depends on. A run that needs
 an epoch record is admitted only when staging and FIFO together have two free
 places. The epoch record takes one and the other is reserved for the run's
-data record, so the data record always finds its place. With fewer than two
-places the whole run is dropped. The epoch record is not written, the data
-record is discarded when the run closes, and both losses pulse the channel's
-``ovf_event`` bit and set the owed flag. A run without an epoch record that
-finds no place at its close loses only its data record, again with the flag
-set. A data record is therefore never stored behind a missing epoch record.
+data record, so the data record always finds its place unless its staging
+queue is full (see `FIFO pair`_). With fewer than two places the whole run is
+dropped. The epoch record is not written, the data record is discarded when
+the run closes, and both losses pulse the channel's ``ovf_event`` bit and set
+the owed flag. A run without an epoch record that finds no place at its close
+loses only its data record, again with the flag set. A data record is
+therefore never stored behind a missing epoch record.
 
 A flush is applied per channel. When a run is open and did not start in the
 flush cycle, the cycle is processed first (a failing cycle extends the run)
@@ -127,9 +128,17 @@ burst ends. In the 256-cycle burst three places are enough (see
 `Capacity`_), and staging is never full while its FIFO has room. A pair that
 keeps port A busy in every cycle across more than one wrap of the 16-bit start
 cycle collects one more epoch record a channel at each wrap, and a staging
-queue can then fill with room left in the FIFO. The next record of that
-channel is lost, as `interface`_ states. We accept this limit because such a
-pattern lasts over 65,536 cycles, far beyond the lossless burst.
+queue can then fill with room left in the FIFO. A count that enters a new
+epoch at every run or every second run fills it within a few runs.
+
+Admission counts free places over staging and FIFO together and reserves no
+staging place. The epoch record of an admitted run therefore takes the
+staging place that port A frees, and its data record can then find staging
+full and is lost. The loss leaves the channel owing an epoch record, so its
+next run needs one again. While port A stays busy, the channel loses a record
+at nearly every run, often its data record, and it can deliver epoch records
+with no data record between them. A data record is still never delivered
+behind a missing epoch record, and the 256-cycle burst stays lossless.
 
 A staged record skips the SRAM when nothing of its channel is ahead of it.
 It falls through into the head queue when, judged from registers at the start
@@ -294,7 +303,7 @@ can still complete without error, and it then returns the value read and not
 a cleared one. While the ``clk`` domain is in reset, the ``pclk`` side
 completes transfers at once with ``apb_slverr``. After ``presetn`` the
 ``pclk`` side holds a transfer in wait states until its synchronizers have
-refilled.
+refilled, which is the fifth ``pclk`` edge after ``presetn`` rises.
 
 The register file implements the register map of `interface`_. FLUSH
 becomes a one-cycle ``cfg_flush`` to every slice and a flush request to the
@@ -348,10 +357,11 @@ setup time do not eat into the minimum.
 
 For ``presetn``, the ``pclk`` reset synchronizer clears the APB slave at once,
 and the ``clk`` side registers the ``pclk`` flag within 3 x 7.3 ns = 21.9 ns
-by the same argument. After release the ``pclk`` synchronizers refill over
-two ``pclk`` edges before a transfer proceeds. We give ``presetn`` the same
-80 ns, which leaves more than 55 ns of margin and lets the tester and the
-testbench use one figure for both.
+by the same argument. After release the ``pclk`` reset synchronizer takes two
+``pclk`` edges and the APB slave's synchronizers refill over two more, so a
+transfer proceeds at the fifth edge. We give ``presetn`` the same 80 ns, which
+leaves more than 55 ns of margin and lets the tester and the testbench use one
+figure for both.
 
 Modes
 ~~~~~
