@@ -148,34 +148,34 @@ Supply
 The block has one supply and one ground, VDD and VSS, with no supply ports
 of its own in the netlist. Both come in on TopMetal2 at six taps a rail,
 three on the north edge and three on the south edge, where the chip's core
-rails come down from the pad ring. The taps lie on the outermost TopMetal2
-straps, at x 986.7, 2,960.2 and 4,933.6 um.
+rails come down from the pad ring. Each tap is a TopMetal2 shape 16 um wide
+that runs from the die edge across its rail's outermost strap, and the taps
+are the supply pins of the abstract. VDD taps are centred 20 um west and VSS
+taps 20 um east of a sixth, a half and five sixths of the die's width.
 
-.. table:: Tap straps (16 um wide, on TopMetal2)
+.. table:: Supply taps (TopMetal2, 16 um wide, each reaching the die edge)
 
-   ======  =====  ===========  ====================
-   Edge    Rail   Centre y     Strap x (um)
-   ======  =====  ===========  ====================
-   south   VSS    12.0         50.28 to 5,893.28
-   south   VDD    34.0         80.98 to 5,862.58
-   north   VSS    1,141.5      50.28 to 5,893.28
-   north   VDD    1,163.5      80.98 to 5,862.58
-   ======  =====  ===========  ====================
+   =====  ====  ===============================================  ===================
+   Edge   Rail  Tap x (um)                                       Tap y (um)
+   =====  ====  ===============================================  ===================
+   south  VDD   958.7-974.7, 2,932.2-2,948.2, 4,905.6-4,921.6    0 to 42.0
+   south  VSS   998.7-1,014.7, 2,972.2-2,988.2, 4,945.6-4,961.6  0 to 20.0
+   north  VDD   958.7-974.7, 2,932.2-2,948.2, 4,905.6-4,921.6    1,155.5 to 1,175.58
+   north  VSS   998.7-1,014.7, 2,972.2-2,988.2, 4,945.6-4,961.6  1,133.5 to 1,175.58
+   =====  ====  ===============================================  ===================
 
-These four straps are the supply pins of the abstract. They are the outermost
-of 19 TopMetal2 pairs, VSS and VDD 6 um apart and a pair every 62.75 um, that
-run the length of the die and carry the current along it. The pairs meet the
-top's 10 um TopMetal1 straps, and the slices' TopMetal1 supply pins beneath,
-by TopVia2 wherever they cross. Metal5 straps reach the buffer SRAMs, and
-inside each slice Metal5 and TopMetal1 straps reach its rows and SRAMs (see
-the specification, Power grid).
-
-Note that on each edge one rail lies behind the other: the south VDD strap
-is inside the VSS strap, and the north VSS strap inside the VDD strap. A chip
-rail that comes straight in from an edge on TopMetal2 therefore meets only
-the outer strap. The inner one is reached along its own y from its west or
-east end. Sign-off took all six taps a rail as ideal sources at the points
-above.
+The taps sit on 19 TopMetal2 pairs, VSS and VDD 6 um apart and a pair every
+62.75 um, that run the length of the die and carry the current along it. On
+the south edge the VSS strap (y 4 to 20 um) lies outside the VDD strap (y 26
+to 42 um), and on the north edge the VDD strap (y 1,155.5 to 1,171.5 um)
+outside the VSS strap (y 1,133.5 to 1,149.5 um). Each tap of the inner rail
+passes the outer strap through a gap that keeps 5 um on either side of the
+tap, so every tap meets the die edge with no other net between it and the
+edge. The pairs meet the top's 10 um TopMetal1 straps, and the slices'
+TopMetal1 supply pins beneath, by TopVia2 wherever they cross. Metal5 straps
+reach the buffer SRAMs, and inside each slice Metal5 and TopMetal1 straps
+reach its rows and SRAMs (see the specification, Power grid). Sign-off feeds
+each tap as an ideal source 2 um inside the die edge.
 
 Chip straps that meet the taps keep 5 um from any parallel TopMetal2 line
 where either is wider than 5 um and they run side by side for more than

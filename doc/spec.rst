@@ -467,11 +467,16 @@ their edges. Horizontal TopMetal2 pairs, 16 um a strap with 6 um between VSS
 and VDD, every 62.75 um, run across the whole die and connect to the top's
 TopMetal1 straps and to the slices' pins by TopVia2; the outermost pairs lie
 on the south and north edges of the core. The supply enters at three taps
-per rail on the north edge and three on the south edge, on those outermost
-pairs at a sixth, a half and five sixths of the die's width (VSS at y 12.0
-and 1,141.5 um, VDD at 34.0 and 1,163.5 um), where the core rails come down
-from the pad ring. TopMetal2 lines wider than 5 um keep 5 um apart where
-they run side by side for more than 50 um, straps and rings included.
+per rail on the north edge and three on the south edge, where the core rails
+come down from the pad ring (flow/cistus_flc/pdn_taps.tcl). A tap is a
+16 um TopMetal2 shape from the die edge across its rail's outermost strap,
+VDD 20 um west and VSS 20 um east of a sixth, a half and five sixths of the
+die's width. At each edge one rail's strap lies outside the other's (VSS on
+the south edge, VDD on the north edge), so the outer strap is cut 5 um clear
+of each tap of the inner rail, which then reaches the edge with no other net
+in its way. The taps are the abstract's supply pins and sign-off's sources.
+TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
+for more than 50 um, straps and rings included.
 
 A first grid, run 054, had 2.2 um TopMetal1 straps at the top that stopped
 short of the slices, whose 3.2 um pins stopped 3.56 um inside their edges:

@@ -304,10 +304,12 @@ if {$level eq "cistus_slice"} {
 # are left out, because every level routes its signals below TopMetal2.
 set topmetal2 [[[ord::get_db] getTech] findLayer TopMetal2]
 set rectangles {}
-proc add_box {box} {
-  global rectangles topmetal2
+set owners {}
+proc add_box {box owner} {
+  global rectangles owners topmetal2
   if {[$box getTechLayer] eq $topmetal2} {
     lappend rectangles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend owners $owner
   }
 }
 foreach net [$block getNets] {
@@ -320,17 +322,18 @@ foreach net [$block getNets] {
         foreach shape [$via getBoxes] {
           if {[$shape getTechLayer] eq $topmetal2} {
             lappend rectangles [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+            lappend owners [$net getName]
           }
         }
       } else {
-        add_box $box
+        add_box $box [$net getName]
       }
     }
   }
 }
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] { add_box $box }
+    foreach box [$bpin getBoxes] { add_box $box [[$bterm getNet] getName] }
   }
 }
 
@@ -362,6 +365,7 @@ foreach inst [concat $srams $partitions] {
       }
     }
     lappend rectangles [list [expr {[$origin xMin] + $llx}] [expr {[$origin yMin] + $lly}] [expr {[$origin xMin] + $urx}] [expr {[$origin yMin] + $ury}]]
+    lappend owners "[$inst getName] (macro)"
   }
 }
 set scratch $::env(LAYOUT_SCRATCH)
@@ -393,6 +397,76 @@ if {[catch {exec $::env(PYTHON_EXE) [file join [file dirname [info script]] chec
     figure "TopMetal2 shapes wider than 5 um" [dict get $parsed wide_shapes]
     figure "closest TopMetal2 line to a wide one" [expr {[dict get $parsed closest_um] eq "none" ? "none within 20 um over 50 um" : "[dict get $parsed closest_um] um"}]
     figure "TopMetal2 spacing violations" [dict get $parsed violations]
+  }
+}
+
+# Supply taps and IR sources of the top
+# Each IR source of sign-off must lie on a tap of its own rail, a TopMetal2
+# shape that runs from the die's north or south edge to the rail's strap and
+# that no TopMetal2 shape of another net touches. Each rail has three taps
+# on each of the two edges, and each tap is fed.
+if {$level eq "cistus_flc"} {
+  source [file join [file dirname [info script]] .. flow lib supply_taps.tcl]
+  set toml [expr {[info exists ::env(LAYOUT_TOML)] ? $::env(LAYOUT_TOML) : "signoff/cistus_flc.toml"}]
+  set reader {import sys, tomllib
+sources = tomllib.load(open(sys.argv[1], "rb"))["power"]["sources"]
+for rail, points in sources.items():
+    for layer, x, y in points:
+        print(rail, layer, x, y)}
+  if {[catch {exec $::env(PYTHON_EXE) -c $reader $toml} output]} {
+    fail "IR sources not read from $toml: $output"
+    set output ""
+  }
+  set fed {}
+  set sources 0
+  foreach line [split $output "\n"] {
+    if {![regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> rail layer x y] || ![string is double $x] || ![string is double $y]} {
+      fail "IR source line not parsed: '$line'"
+      continue
+    }
+    incr sources
+    set where [format "%s at (%.2f, %.2f) on %s" $rail $x $y $layer]
+    set net [$block findNet $rail]
+    if {$net eq "NULL" || $layer ne "TopMetal2"} {
+      fail "IR source $where is not on a TopMetal2 supply net of the top"
+      continue
+    }
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    set found ""
+    foreach tap [cistus::edge_taps $net $topmetal2] {
+      lassign $tap edge x0 y0 x1 y1
+      if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+        set found $tap
+        break
+      }
+    }
+    if {$found eq ""} {
+      fail "IR source $where lies on no $rail shape that reaches the die edge on TopMetal2"
+      continue
+    }
+    lassign $found edge x0 y0 x1 y1
+    dict lappend fed $rail "$edge $x0"
+    foreach rectangle $rectangles owner $owners {
+      lassign $rectangle llx lly urx ury
+      if {$owner eq $rail || $urx < $x0 || $llx > $x1 || $ury < $y0 || $lly > $y1} { continue }
+      fail [format "IR source %s: %s on TopMetal2 at %.2f %.2f to %.2f %.2f touches its tap, which runs from the %s edge to its strap" \
+        $where $owner [um $llx] [um $lly] [um $urx] [um $ury] $edge]
+    }
+  }
+  figure "IR sources" $sources
+  foreach rail {VDD VSS} {
+    set taps [cistus::edge_taps [$block findNet $rail] $topmetal2]
+    figure "$rail taps" [join [lmap tap $taps {format "%s %.2f-%.2f" [lindex $tap 0] [um [lindex $tap 1]] [um [lindex $tap 3]]}] ", "]
+    foreach edge {south north} {
+      set count [llength [lsearch -all -index 0 $taps $edge]]
+      if {$count != 3} { fail "$rail has $count taps on the $edge edge, three planned" }
+    }
+    foreach tap $taps {
+      if {![dict exists $fed $rail] || "[lindex $tap 0] [lindex $tap 1]" ni [dict get $fed $rail]} {
+        fail [format "%s tap on the %s edge at x %.2f um has no IR source" $rail [lindex $tap 0] [um [lindex $tap 1]]]
+      }
+    }
   }
 }
 

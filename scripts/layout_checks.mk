@@ -155,7 +155,8 @@ check-layout:
 	LAYOUT_LEVEL=$(LEVEL) LAYOUT_DB=$(DB) LAYOUT_SCRATCH=$(PHYSICAL_WORK)/layout $(LAYOUT_CHECK)
 
 # Passes only when the check rejects a slice with pins off the plan, and a top
-# with a 40 um channel and a TopMetal2 wire 3 um from a strap
+# with a 40 um channel, a TopMetal2 wire 3 um from a strap, a strap across a
+# tap and a rail without its north taps
 LAYOUT_BAD = $(PHYSICAL_WORK)/layout_bad
 LAYOUT_BAD_SLICE_SOURCE ?= $(PHYSICAL_SLICE_RESULTS)/3_place.odb
 LAYOUT_BAD_TOP_SOURCE ?= $(PHYSICAL_TOP_RESULTS)/2_floorplan.odb
@@ -164,7 +165,7 @@ check-layout-bad:
 	cp $(LAYOUT_BAD_SLICE_SOURCE) $(LAYOUT_BAD)/slice_bad.odb
 	cp $(LAYOUT_BAD_TOP_SOURCE) $(LAYOUT_BAD)/top_bad.odb
 	BAD_ODB=$(LAYOUT_BAD)/slice_bad.odb $(PHYSICAL_OPENROAD) tests/cases/layout_bad/make_bad_slice.tcl
-	BAD_ODB=$(LAYOUT_BAD)/top_bad.odb $(PHYSICAL_OPENROAD) tests/cases/layout_bad/make_bad_top.tcl
+	BAD_ODB=$(LAYOUT_BAD)/top_bad.odb CISTUS_ROOT=$(CURDIR) $(PHYSICAL_OPENROAD) tests/cases/layout_bad/make_bad_top.tcl
 	if LAYOUT_LEVEL=cistus_slice LAYOUT_DB=$(LAYOUT_BAD)/slice_bad.odb LAYOUT_SCRATCH=$(LAYOUT_BAD) \
 	  $(LAYOUT_CHECK) >$(LAYOUT_BAD)/slice.log 2>&1; then \
 	  cat $(LAYOUT_BAD)/slice.log; echo "check_layout accepted the faulty slice"; exit 1; \
@@ -177,4 +178,7 @@ check-layout-bad:
 	fi
 	grep "FAIL channel between u_slice2 and u_slice3 is 40.00 um" $(LAYOUT_BAD)/top.log
 	grep "FAIL TopMetal2 lines 3.000 um apart" $(LAYOUT_BAD)/top.log
+	grep -m 1 "FAIL IR source VDD at (966.70, 2.00) on TopMetal2: VSS on TopMetal2 .* touches its tap, which runs from the south edge" $(LAYOUT_BAD)/top.log
+	grep "FAIL IR source VSS at (1006.70, 1173.58) on TopMetal2 lies on no VSS shape that reaches the die edge" $(LAYOUT_BAD)/top.log
+	grep "FAIL VSS has 0 taps on the north edge, three planned" $(LAYOUT_BAD)/top.log
 	@echo "check_layout rejected the faulty slice and top, as it must"

@@ -92,15 +92,16 @@ scheme = "synchroniser"
 from = ["u_clk_reset_sync.stages", "u_pclk_reset_sync.stages"]
 reason = "each domain's synchronized reset is sampled by a two-flop synchronizer in the other domain, so that either side knows when the other is in reset"
 
-# The supply comes down from the pad ring at three taps per rail on each of
-# the north and south edges, on the outermost TopMetal2 straps, at a sixth,
-# a half and five sixths of the die's width
+# The supply comes down from the pad ring to three taps per rail on each of
+# the north and south edges (flow/cistus_flc/pdn_taps.tcl), each fed 2 um
+# inside the die edge: VDD 20 um west and VSS 20 um east of a sixth, a half
+# and five sixths of the die's width
 [power]
 mode = "func"
 workload = "test=virus"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal2", 986.7, 34.0], ["TopMetal2", 2960.2, 34.0], ["TopMetal2", 4933.6, 34.0],
-  ["TopMetal2", 986.7, 1163.5], ["TopMetal2", 2960.2, 1163.5], ["TopMetal2", 4933.6, 1163.5]]
-sources.VSS = [["TopMetal2", 986.7, 12.0], ["TopMetal2", 2960.2, 12.0], ["TopMetal2", 4933.6, 12.0],
-  ["TopMetal2", 986.7, 1141.5], ["TopMetal2", 2960.2, 1141.5], ["TopMetal2", 4933.6, 1141.5]]
+sources.VDD = [["TopMetal2", 966.7, 2.0], ["TopMetal2", 2940.2, 2.0], ["TopMetal2", 4913.6, 2.0],
+  ["TopMetal2", 966.7, 1173.58], ["TopMetal2", 2940.2, 1173.58], ["TopMetal2", 4913.6, 1173.58]]
+sources.VSS = [["TopMetal2", 1006.7, 2.0], ["TopMetal2", 2980.2, 2.0], ["TopMetal2", 4953.6, 2.0],
+  ["TopMetal2", 1006.7, 1173.58], ["TopMetal2", 2980.2, 1173.58], ["TopMetal2", 4953.6, 1173.58]]

@@ -64,3 +64,6 @@ foreach slice [cistus::instances_of cistus_slice] {
   }
 }
 utl::info FLW 942 "$joins TopMetal1 joins between the top's straps and the slices' supply pins"
+
+# Supply taps
+source $::env(CISTUS_ROOT)/flow/cistus_flc/pdn_taps.tcl

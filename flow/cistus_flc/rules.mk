@@ -51,9 +51,10 @@ $(TOP_SLICE_PLACEHOLDER): flow/cistus_flc/slice_placeholder_lef.tcl flow/cistus_
 # Stage inputs, with content stamps as for the slice (scripts/stage_refresh.sh)
 TOP_FLOW_DIR = flow/cistus_flc
 TOP_VERILOG := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-TOP_SCRIPTS_synth = $(TOP_VERILOG) $(addprefix $(TOP_FLOW_DIR)/,config.mk synth.tcl flow.sdc) constraints/cistus_flc_func.sdc
-TOP_SCRIPTS_floorplan = $(addprefix $(TOP_FLOW_DIR)/,floorplan.tcl keepout.tcl pdn.tcl pdn_join.tcl) \
-  flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/tracks.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS)
+TOP_SCRIPTS_synth = $(TOP_VERILOG) $(addprefix $(TOP_FLOW_DIR)/,config.mk synth.tcl flow.sdc) constraints/cistus_flc_func.sdc \
+  $(TOP_SLICE_LEF)
+TOP_SCRIPTS_floorplan = $(addprefix $(TOP_FLOW_DIR)/,floorplan.tcl keepout.tcl pdn.tcl pdn_join.tcl pdn_taps.tcl) \
+  flow/lib/floorplan.tcl flow/lib/supply_taps.tcl flow/lib/scan.tcl flow/lib/tracks.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS)
 TOP_SCRIPTS_place = $(addprefix $(TOP_FLOW_DIR)/,placement.tcl fence_release.tcl scan.tcl) \
   flow/lib/detail_place.tcl flow/lib/place.tcl flow/lib/scan.tcl
 TOP_SCRIPTS_cts = $(addprefix $(TOP_FLOW_DIR)/,clock_prepare.tcl clock.tcl) flow/lib/clock.tcl flow/lib/place.tcl

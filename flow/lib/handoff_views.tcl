@@ -47,33 +47,26 @@ if {$corner eq "typ"} {
   write_verilog -remove_cells $physical $::env(VIEW_DIR)/$name.v
 
   # Supply pins
-  # The routed top has no supply ports. The strap of each rail nearest each
-  # edge of the die, where the taps are, becomes a pin of that rail here,
-  # after the netlist is written, so that the netlist keeps its ports.
+  # The routed top has no supply ports. Its taps, the supply shapes that
+  # reach the die's north and south edges, become the pins of their rails
+  # here, after the netlist is written, so that the netlist keeps its ports.
+  source [file join [file dirname [info script]] supply_taps.tcl]
   set layer [[ord::get_db_tech] findLayer $::env(VIEW_SUPPLY_LAYER)]
   foreach {rail type} {VDD POWER VSS GROUND} {
     set net [$block findNet $rail]
-    set straps {}
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box getTechLayer] eq $layer && ![$box isVia]} {
-          lappend straps [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
+    set taps [cistus::edge_taps $net $layer]
+    if {[llength $taps] == 0} {
+      utl::error FLW 990 "no $rail shape on [$layer getName] reaches the die edge"
     }
-    if {[llength $straps] == 0} {
-      utl::error FLW 990 "no $rail strap on [$layer getName]"
-    }
-    set straps [lsort -integer -index 0 $straps]
     set bterm [odb::dbBTerm_create $net $rail]
     $bterm setIoType INOUT
     $bterm setSigType $type
     set bpin [odb::dbBPin_create $bterm]
     $bpin setPlacementStatus FIRM
-    foreach strap [list [lindex $straps 0] [lindex $straps end]] {
-      odb::dbBox_create $bpin $layer {*}[lrange $strap 1 end]
+    foreach tap $taps {
+      odb::dbBox_create $bpin $layer {*}[lrange $tap 1 end]
     }
-    utl::info FLW 991 "$rail pin: [llength $straps] straps on [$layer getName], the outermost two as pins"
+    utl::info FLW 991 "$rail pin: [llength $taps] taps on [$layer getName]"
   }
 
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef

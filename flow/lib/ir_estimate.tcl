@@ -6,7 +6,7 @@
 #               instance in its first column and its watts in its last
 #   IR_TSV      optional, e.g. a sign-off run's power/instances.tsv
 #   IR_TAPS_VDD, IR_TAPS_VSS  TopMetal2 taps as "x y x y ..." in um, each a
-#               10 um square
+#               10 um square within the die
 #   IR_OUT      folder for the voltage and current tables
 read_db $::env(IR_DB)
 set block [ord::get_db_block]
@@ -48,9 +48,10 @@ foreach name {VDD VSS} {
     set port [odb::dbBTerm_create $net ${name}_tap]
   }
   set pin [odb::dbBPin_create $port]
+  set die [$block getDieArea]
   foreach {x y} $::env(IR_TAPS_$name) {
-    odb::dbBox_create $pin $layer [expr {round(($x - 5) * $dbu)}] [expr {round(($y - 5) * $dbu)}] \
-      [expr {round(($x + 5) * $dbu)}] [expr {round(($y + 5) * $dbu)}]
+    odb::dbBox_create $pin $layer [expr {round(($x - 5) * $dbu)}] [expr {max([$die yMin], round(($y - 5) * $dbu))}] \
+      [expr {round(($x + 5) * $dbu)}] [expr {min([$die yMax], round(($y + 5) * $dbu))}]
   }
   $pin setPlacementStatus FIRM
   analyze_power_grid -net $name -voltage_file $::env(IR_OUT)/$name.voltage.csv \
