@@ -5,6 +5,18 @@
 set cistus_scan_free 1
 source $::env(CISTUS_CONSTRAINTS)/cistus_flc_func.sdc
 
+# Scan inputs are repaired for hold against an arrival 0.1 ns earlier than
+# their budget. The budget counts from the mean clock arrival, which flat
+# timing takes over the slices' registers too, and in run 065 flat timing
+# read scan_in[18] into the top 0.035 ns worse at fast than the top's
+# sign-off (-0.022 against +0.013 ns).
+set clk_scan_data {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend clk_scan_data [get_ports "scan_in\[$chain\]"]
+}
+set_input_delay {*}$clk_outside -min -0.1 $clk_scan_data
+set_input_delay {*}$pclk_outside -min -0.1 [get_ports {scan_in[19]}]
+
 # The tester changes scan_en only between shift and capture, a whole 40 ns
 # shift period ahead of the next edge, so its 3,000 loads across the die
 # are given five functional cycles of setup. Their hold check stays at the
