@@ -287,7 +287,7 @@ while 1 {
   }
   utl::info FLW 995 "extracted round $round: $repaired cells added, moved or resized by load, slew and timing repair"
   if {($clock_met && !$repaired) || $round == $last_round} {
-    global_route -end_incremental
+    cistus::route_eco
     break
   }
   incr round
@@ -319,8 +319,8 @@ while 1 {
     }
   }
   if {!$changed} {
-    utl::info FLW 997 "extracted round $round: the clock branches take no further step, nothing to reroute"
-    global_route -end_incremental
+    utl::info FLW 997 "extracted round $round: the clock branches take no further step"
+    cistus::route_eco
     break
   }
   set touched [cistus::unroute_touched $placed 0]
@@ -328,6 +328,23 @@ while 1 {
   cistus::route_eco
 }
 file delete $extracted.odb $extracted.spef $extracted.log
+
+# Every signal net routed
+# The last round ends its incremental global route with the detailed router
+# as well, because the global router rips up the wires of every net that a
+# trial marked, a branch cell swapped and swapped back or a hold repair that
+# changed nothing. Ended alone, it left clk, two nets of the slices' clock
+# branch and scan_in[17] without wires in run 066.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  utl::error FLW 953 "[llength $unrouted] signal nets have no wires: [lrange $unrouted 0 9]"
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
