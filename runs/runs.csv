@@ -84,3 +84,8 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells
 065_clean_slice,2026-12-27 02:28,slice sign-off in make signoff of 7915833 (SIGNOFF PASS; every figure equal to run 065b),0.075,0.000,0.028,0,0,458005,53.2,28345
 065_clean_top,2026-12-27 03:43,top sign-off in make signoff of 7915833 (FAIL: slack -0.0018 ns at cycle_count[14] into u_slice0; flat timing hold -0.022 ns at scan_in[18]; 12 of 14 steps pass),-0.002,-0.002,0.013,0,0,385594,,19013
 065_release,2026-12-27 03:50,signoff run --release on run 065's builds (slice SIGNOFF PASS with 30 checks; top FAIL on slack only with 30 passed),-0.002,-0.002,0.013,0,0,385594,,19013
+066_supply_taps,2026-12-27 12:25,top floorplans of 9f83e5e and 8b940d1 with make check-layout (17 tap failures before; none after) and make top-ir-estimate (VDD 1.17 to 2.67 mV; VSS 1.48 to 4.36 mV),,,,,,,,
+066_clean_slice,2026-12-27 14:00,slice sign-off in make signoff of 5e7e048 (SIGNOFF PASS; --release PASS with 30; every figure equal to run 065),0.075,0.000,0.028,0,0,458005,53.2,28345
+066_clean_top,2026-12-27 15:29,top sign-off in make signoff of 5e7e048 (FAIL: four nets without wires after the ECO's last round; setup +0.013 ns; IR 4.71 mV at the taps; DRC clean),0.013,0.000,0.026,0,0,385723,,19017
+066b_top,2026-12-27 16:45,top sign-off in make signoff of b813ac5 in run 066's folder (SIGNOFF PASS; all 14 steps pass; flat hold +0.007 ns),0.021,0.000,0.029,0,0,385723,,19017
+066b_release,2026-12-27 17:05,signoff run --release of run 066b's top (SIGNOFF PASS with 31) and make handoff of both levels,0.021,0.000,0.029,0,0,385723,,19017
