@@ -8,16 +8,14 @@ instantiates only ``cistus_flc``, and the slice's views come along for the
 chip's own timing of the hierarchy. What the ports and registers do, and what
 a reset does, is in the `interface`_ document.
 
-Both levels are signed off. In run 063, a clean ``make signoff`` of commit
-``3e26ab1``, the sign-offs of the slice and the top both say SIGNOFF PASS,
-and the project's own checks of both levels pass. The order miss that kept
-run 060 open is closed (the `design review`_ table, row B1). A staged record
-now falls through from write staging into its head queue when its FIFO half
-is empty, so a record leaves the slice 4 cycles after its run ends instead
-of 7. The change adds about 900 cells to each slice, and the slice's
-outline, pins and port budgets stay as they were. Layout, timing and IR
-figures below come from the routed databases of run 063 unless another run
-is named.
+Both levels are signed off in release 1.2. In run 066b, a ``make signoff``
+of commit ``b813ac5`` in the folder of the clean run 066, the sign-offs of
+the slice and the top and their release runs all say SIGNOFF PASS, and the
+project's own checks of both levels pass. Release 1.2 recovers area in the
+slice (its clock tree and tie cells) and brings the top's supply taps to the
+die edge (see `Supply`_), with the RTL, outline, pins and port budgets of
+release 1.1. Layout, timing and IR figures below come from the routed
+databases of run 066b unless another run is named.
 
 Outline
 -------
@@ -128,19 +126,19 @@ pin at 2.4 ns and the slice's own tree adds 2.7 ns.
    ====================================  ===========================  =========================  ======
    Figure                                Target                       Measured                   Run
    ====================================  ===========================  =========================  ======
-   top ``clk`` pin to every register     5.1 ns within 0.1 ns         5.165 ns                   063
-   top ``clk`` pin to the slice pins     2.4 ns within 0.1 ns,        2.384 ns mean (2.379,      063
-                                         pins within 0.05 ns          2.385, 2.389, 2.383)
-   slice ``clk`` pin to its registers    2.7 ns within 0.1 ns         2.692 ns                   063
-   skew among all registers, flat        at most 0.8 ns               0.525 ns                   063
+   top ``clk`` pin to every register     5.1 ns within 0.1 ns         5.176 ns                   066b
+   top ``clk`` pin to the slice pins     2.4 ns within 0.1 ns,        2.433 ns mean (2.440,      066b
+                                         pins within 0.05 ns          2.442, 2.426, 2.424)
+   slice ``clk`` pin to its registers    2.7 ns within 0.1 ns         2.715 ns                   066b
+   skew among all registers, flat        at most 0.8 ns               0.496 ns                   066b
    ====================================  ===========================  =========================  ======
 
-Every figure meets its target. The slice pins lie 0.010 ns apart, because
+Every figure meets its target. The slice pins lie 0.018 ns apart, because
 the top's ECO trims them on its own extraction by resizing the cells of the
 delay chains in front of each pin. The buffer SRAMs' clock pins are clocked
 up to 0.6 ns ahead of the registers around them, outside these figures.
-``pclk`` has no insertion target, and the timing model of run 063 gives 0.64
-to 0.74 ns at slow.
+``pclk`` has no insertion target, and the timing model of run 066b gives 0.66
+to 0.68 ns at slow.
 
 Supply
 ------
@@ -180,12 +178,13 @@ each tap as an ideal source 2 um inside the die edge.
 Chip straps that meet the taps keep 5 um from any parallel TopMetal2 line
 where either is wider than 5 um and they run side by side for more than
 50 um. The static drop is held to 2% a rail at 1.25 times the virus
-workload's power, which is 1.6% at that power, shared as 0.8% a level. In
-run 063 the slice reads 0.06% (VDD) and 0.07% (VSS) at 61.1 mW and the top
-0.26% and 0.28% at 281 mW. Added at each slice's supply pins and scaled by
-1.25, the two levels' drops reach 3.56 mV (0.30%) at worst, at ``u_slice2``
-on VSS, against the 24 mV of the limit (``make ir-combined``). The drop from
-the pad ring to the taps is the chip's and is not included.
+workload's power, which is 1.6% at that power, shared as 0.8% a level. Fed at
+the taps, run 066b's top reads 0.32% (3.89 mV, VDD) and 0.39% (4.71 mV, VSS)
+at 253 mW, and the slice 0.04% (0.51 mV) at 54.1 mW. Added at each slice's
+supply pins and scaled by 1.25, the two levels' drops reach 4.41 mV (0.37%)
+at worst, at ``u_slice1`` on VSS, against the 24 mV of the limit (``make
+ir-combined``). The drop from the pad ring to the taps is the chip's and is
+not included.
 
 Resets
 ------
@@ -211,7 +210,7 @@ of one clock only, so there are no lockup latches. The registers of the two
 reset synchronizers (four flops) are the only ones off the chains. The SRAMs
 are not tested through scan, and their BIST ports are tied off inside.
 
-.. table:: Scan chains (``make scan-check-top``, run 063 database)
+.. table:: Scan chains (``make scan-check-top``, run 066b database)
 
    ==========  ==============================  =====  ======================  ==============
    Chains      Ports                           Clock  Registers               Length
@@ -286,7 +285,7 @@ checks, and the bound between the clocks drops their hold check.
 The scan shift testbench keeps the rule itself. Before its flush it makes
 one capture as above, with each change 1 ns after an edge, and it fails when
 any of its own ``scan_en`` changes breaks the rule. ``make scan-check`` and
-``make scan-check-top`` pass with it on the final databases of run 063, and
+``make scan-check-top`` pass with it on the final databases of run 066b, and
 ``make scan-check-bad`` and
 ``scan-check-top-bad`` show it failing with the changes moved to 20 ns after
 an edge (too close to the next) and to the edge itself.
@@ -384,7 +383,7 @@ sources the helper, a copy without its reference pins, whose budgets then
 count from the clock port, and a copy whose reference pins are not in the
 netlist.
 
-The current views come from the final databases of run 063, written by
+The current views come from the final databases of run 066b, written by
 ``make handoff``. The top's views take the slice's from the top's own copy
 (``build/cistus_flc/slice_views``), which its sign-off read.
 

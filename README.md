@@ -12,17 +12,14 @@ two SRAMs for the packet buffer).
 
 ![Routed top: four slices in a row on the south edge, the north band with the buffer SRAMs apart and the merge between them](doc/images/cistus_flc_layout.png)
 
-The figures below come from one run of `make signoff` on a fresh clone of
-commit `7915833` (run 065, `runs/065_clean_signoff.rst`), the candidate for
-release 1.2. **The slice is signed off; the top misses setup by 0.0018 ns
-at one endpoint.** The slice's sign-off and `signoff run --release` say
-SIGNOFF PASS, and its utilization is 53.2% against the specification's
-56%. The top's sign-off fails only its slack check, at `cycle_count[14]`
-into `u_slice0`, and the flat timing misses hold by 0.022 ns at
-`scan_in[18]` (both listed in `signoff/pending`), so release 1.2 is not
-declared; 12 of the 14 steps pass. Release 1.1 (`3e26ab1`, run 063) stays the signed-off release of
-both levels, and the IR record, integration notes and hand-off views still
-come from it.
+The figures below come from run 066b (`runs/066_clean_signoff.rst`), a
+`make signoff` of commit `b813ac5` in the folder of run 066, a clean clone
+of `5e7e048`. Make found the slice and the top's base current by the
+content of their inputs, so it rebuilt the top's ECO and everything after
+it. **Release 1.2 is signed off at both levels.** Each level's sign-off and
+its `signoff run --release` say SIGNOFF PASS, and all 14 steps of `make
+signoff` pass. Release 1.2 is commit `b813ac5`, and later commits change
+documents only. No run has yet built `b813ac5` from an empty folder.
 
 ## Release 1.2
 
@@ -30,11 +27,15 @@ Release 1.2 recovers the slice's area at its causes (`runs/064_area_recovery.rst
 the clock tree is sized by level instead of `sg13g2_buf_16` throughout, the
 tie cells are shared up to the fanout limit, and the slice drops from
 492,506 um2 (57.2%) to 458,005 um2 (53.2%) of cells and from 61.1 mW to
-54.1 mW at the virus window. The RTL, outline, limits and benches are those
-of release 1.1 (`3e26ab1`, run 063), which met every target but the slice's
-utilization. The top's ECO now repairs setup on its own extraction below
-0.02 ns (`936d7b7`), for the 0.012 ns by which that extraction read better
-than sign-off in run 065; a clean `make signoff` of it has not run yet.
+54.1 mW at the virus window. The top's supply taps lie at the die edge,
+where the chip can reach every one of them (`runs/066_supply_taps.rst`).
+Each tap is a 16 um TopMetal2 shape from the edge across its rail's
+outermost strap, and the outer strap of each edge is cut 5 um clear of the
+other rail's taps. The abstract's supply pins and sign-off's sources are
+those taps. The top's flow repairs its scan inputs for hold with 0.1 ns of
+margin for flat timing, and its ECO repairs setup on its own extraction
+below 0.02 ns and routes what its last round marked. The RTL, outline,
+limits and benches are those of release 1.1 (`3e26ab1`, run 063).
 
 ## RTL freeze
 
@@ -52,7 +53,7 @@ and documents only.
 
 ## Targets and results
 
-Figures come from run 065 (commit `7915833`) unless another run is named.
+Figures come from run 066b (commit `b813ac5`) unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -60,28 +61,29 @@ Figures come from run 065 (commit `7915833`) unless another run is named.
 | Throughput over the virus burst's drain | 1000 records per 1,000 cycles | 1000 | top bench `test=virus` |
 | Lossless 256-cycle alternating burst | no loss, in and opposite phase, any wrap | no loss | slice bench `test=burst_in_phase,burst_opposite`; top bench `test=virus` |
 | Order at the slice ports (interface, third rule) | a later key ahead only within 12 cycles | 3 cycles worst over the 40 pair backlog cases | slice bench `test=drain_one` |
-| Mutants, slice | 26 of 30 and 14 of 20 | 28 and 19 | run 065 |
-| Coverage, slice | 90% of lines and branches | 99.5% and 98.9% | run 065 |
-| Mutants, top | 26 of 30 and 14 of 20 | 28 and 19 | run 065 |
-| Coverage, top | 90% of lines and branches | 99.4% and 99.1% | run 065 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | run 065 |
-| Setup, slice, slow | 0 | +0.075 ns | run 065 |
-| Hold, slice, slow and fast | 0 | +0.148 ns, +0.028 ns | run 065 |
-| Slice clock insertion at slow | 2.7 ns within 0.1 ns | 2.715 ns | run 065 |
-| Slice skew | at most 0.6 ns (aim 0.4) | 0.306 ns | run 065 |
-| Slice static IR drop at virus power | 0.8% | 0.043% (0.51 mV) at 54.1 mW | run 065 |
-| Slice utilization (cells over the core outside the SRAMs) | 56% | 53.2% (458,005 um2 in 860,947 um2) | run 065, `make check-layout` |
-| Slice DRC, LVS, routing, antennas, equivalence | clean | clean (DRC in 799 s) | run 065 |
-| Top sign-off | SIGNOFF PASS | **FAIL, slack only** (run 063: PASS) | run 065 |
-| Setup, top, slow | 0 | **-0.0018 ns**, 1 of 6648 endpoints | run 065 |
-| Hold, top, slow and fast | 0 | +0.079 ns, +0.013 ns | run 065 |
-| Top clock: slice pins, own registers, flat skew | 2.4 ns within 0.1 (pins within 0.05), 5.1 ns, 0.8 ns | 2.365 ns mean, 0.019 ns apart, 5.073 ns, 0.460 ns | run 065, `make clock-report` |
-| Top static IR drop at virus power | 0.8% | 0.29% (3.45 mV) at 253 mW | run 065 |
-| Combined drop at the slices' pins, 1.25 times virus power | 2% a rail | 2.94 mV worst (0.25%), pass | run 065, `make ir-combined` |
-| Top DRC, LVS, antennas, equivalence | clean | clean (DRC in 854 s) | run 065 |
-| Flat timing, both levels' netlists and SPEF | setup and hold met | setup +0.016 ns, **hold -0.022 ns** at fast (`scan_in[18]`) | run 065, `make flat-timing` |
-| Scan shift through every chain | all chains | slice 4, top 20, pass | run 065 |
-| Placed instances | about 17,000 a slice, 80,000 in all | 28,345 a slice, 19,013 at the top, 132,393 in all | run 065, `make check-layout` |
+| Mutants, slice | 26 of 30 and 14 of 20 | 28 and 19 | run 066b |
+| Coverage, slice | 90% of lines and branches | 99.5% and 98.9% | run 066b |
+| Mutants, top | 26 of 30 and 14 of 20 | 28 and 19 | run 066b |
+| Coverage, top | 90% of lines and branches | 99.4% and 99.1% | run 066b |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, and `--release` | run 066b (`--release` on run 066) |
+| Setup, slice, slow | 0 | +0.075 ns | run 066b |
+| Hold, slice, slow and fast | 0 | +0.148 ns, +0.028 ns | run 066b |
+| Slice clock insertion at slow | 2.7 ns within 0.1 ns | 2.715 ns | run 066b |
+| Slice skew | at most 0.6 ns (aim 0.4) | 0.306 ns | run 066b |
+| Slice static IR drop at virus power | 0.8% | 0.043% (0.51 mV) at 54.1 mW | run 066b |
+| Slice utilization (cells over the core outside the SRAMs) | 56% | 53.2% (458,005 um2 in 860,947 um2) | run 066b, `make check-layout` |
+| Slice DRC, LVS, routing, antennas, equivalence | clean | clean (DRC in 799 s) | run 066b |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, and `--release` | run 066b |
+| Setup, top, slow | 0 | +0.021 ns (`cycle_count[4]` into `u_slice3`) | run 066b |
+| Hold, top, slow and fast | 0 | +0.159 ns, +0.029 ns | run 066b |
+| Top clock: slice pins, own registers, flat skew | 2.4 ns within 0.1 (pins within 0.05), 5.1 ns, 0.8 ns | 2.433 ns mean, 0.017 ns apart, 5.176 ns, 0.496 ns | run 066b, `make clock-report` |
+| Top static IR drop at virus power, fed at the taps | 0.8% | 0.39% (4.71 mV, VSS), 0.32% (3.89 mV, VDD) at 253 mW | run 066b |
+| Combined drop at the slices' pins, 1.25 times virus power | 2% a rail | 4.41 mV worst (0.37%), pass | run 066b, `make ir-combined` |
+| Top DRC, LVS, antennas, equivalence | clean | clean (DRC in 811 s) | run 066b |
+| Flat timing, both levels' netlists and SPEF | setup and hold met | setup +0.051 ns at slow, hold +0.007 ns at fast | run 066b, `make flat-timing` |
+| Supply taps reachable at the die edge | six a rail, three on each of north and south | 12 sources on 12 taps, none behind another net | run 066b, `make check-layout` |
+| Scan shift through every chain | all chains | slice 4, top 20, pass | run 066b |
+| Placed instances | about 17,000 a slice, 80,000 in all | 28,345 a slice, 19,017 at the top, 132,397 in all | run 066b, `make check-layout` |
 | SRAMs | 18 | 18 | `make check-layout` |
 
 The slice is 1453.44 x 869.40 um and the top 5920.32 x 1175.58 um, the
@@ -122,25 +124,30 @@ Closed:
   head-queue fall-through, with the review's cases F1 and F2 in the slice
   bench; `make formal-turn` proves the pair's read turn; `make
   virus-window` shows every SRAM written at each of the window's 248 edges.
-- The slice of release 1.2 from a clean checkout to GDS with its ECO, its
-  sign-off and `signoff run --release` SIGNOFF PASS (run 065, and the same
-  figures in run 065b).
+- Release 1.2 at both levels (runs 066 and 066b): both sign-offs and both
+  `signoff run --release` say SIGNOFF PASS, every step of `make signoff`
+  passes, and the hand-off views, the IR record and the integration notes
+  come from run 066b's databases.
+- The top's supply taps at the die edge (`flow/cistus_flc/pdn_taps.tcl`),
+  the abstract's supply pins on them and sign-off's sources on them.
+  `make check-layout` fails a source off a tap of its rail, a tap that
+  another net touches and a rail without three taps on each edge (17
+  failures on the layout of `9f83e5e`, `runs/066_supply_taps.rst`, and
+  `make check-layout-bad`). DRC with TM2.bR, LVS, IR and the combined
+  drop pass with the taps.
+- Flat timing at both corners and modes. The top's scan inputs are
+  repaired for hold with 0.1 ns of margin (run 065 read -0.022 ns flat at
+  `scan_in[18]`), and run 066b reads +0.007 ns.
+- The top ECO's last round ends with the detailed router, and the ECO
+  stops on a signal net without wires (run 066 left four such nets open).
 - Release 1.1 (run 063): both levels signed off, every step of `make
   signoff` passing, hand-off views, the combined drop of both levels, the
   tester's rule on `scan_en` asserted in the scan shift bench.
 
 Open:
-- Release 1.2. In run 065 the top misses setup by 0.0018 ns at
-  `cycle_count[14]` into `u_slice0`: the slice's view asks 0.15 ns more
-  setup at that pin, and the top's ECO stopped at +0.010 ns on its own
-  extraction, which reads 0.012 ns better than sign-off. The ECO now
-  repairs below 0.02 ns (`936d7b7`); by hand on run 065's top base its
-  last round read +0.035 ns on its own extraction, not yet signed off or
-  run clean. The flat timing
-  misses hold by 0.022 ns at fast from `scan_in[18]` into a late
-  `g_queue` register, which the top's own sign-off, timing the port from
-  the top's mean clock, reads at +0.013 ns. The IR record, integration
-  notes and hand-off views stay on run 063 until a release run passes.
+- No run has built release 1.2 from an empty folder in one pass. Run 066
+  did so for `5e7e048` and run 066b rebuilt the top's ECO and everything
+  after it for `b813ac5`.
 - Top mutant 28 (a withheld catch-up read, visible only at a channel's last
   FIFO place) has no catching test, and the slice's 97 (`run_reserved`
   stuck at 1) is judged unable to change an output without a proof. The
@@ -148,7 +155,19 @@ Open:
 - The detailed router's stall in one tile (run 055a) was not seen again,
   so its tile is not known; the iteration bound stays.
 
-Noticed and left as they are: the smaller tree cells widened the slice's
+Noticed and left as they are: the slice ECO's extracted rounds end their
+incremental global route the way the top's last round did before
+`b813ac5`, without the detailed router, and no net of run 066's slice was
+left open, but the slice's flow was not changed, since that would rebuild
+the signed-off slice; the header comment of `rtl/run_encoder.sv` still
+says that an overflow pulse comes in the cycle in which the record would
+have been written and that a data record always finds its reserved place,
+where `doc/interface.rst` gives the cycle after and the staging-full case
+(the RTL is frozen); the top's drop rose with the taps (VSS 3.39 to
+4.71 mV, `doc/ir_drop.rst`) and stays under half of its 9.6 mV; the
+ECO's rounds read hold -0.024 ns at `count[10]` of `g_counter[29]` on the
+base's fast extraction, which no longer has that pin on `scan_in[17]`,
+where sign-off reads +0.029 ns worst; the smaller tree cells widened the slice's
 skew (0.263 to 0.306 ns) and thinned its hold (+0.028 ns at fast, a scan
 hop into a gated epoch register, `runs/065_clean_signoff.rst`); the top's
 clock tree is still `sg13g2_buf_16` throughout (52,344 um2 in run 063), which
@@ -192,7 +211,7 @@ clock reports, flat timing, layout checks and the combined IR drop), and
 fails where any of them fails. Run it as `make signoff NUM_CORES=12
 SIGNOFF_CORES=6` on a 15-core machine; the top's flow steps and ECO take
 `NUM_CORES` threads too unless `TOP_CORES` is set. It runs outside CI and
-writes each step's wall time to `build/signoff_all/times.txt`.  Measured: 2 h 06 min (run 063) and 2 h 20 min (run 065) at 12 threads, and 3 h 48 min with the top at 4 threads. The top's build takes half of it (71 min in run 065, about 40 of them in its ECO's extraction rounds), the slice's build 37 to 42 min, the top's sign-off 14 to 16 min and the own checks about 11 min. A stage keeps its results while the content of its inputs is unchanged
+writes each step's wall time to `build/signoff_all/times.txt`.  Measured: 2 h 06 min (run 063), 2 h 20 min (run 065) and 3 h 04 min (run 066, beside other runs) at 12 threads, and 3 h 48 min with the top at 4 threads. The top's build takes half of it (71 min in run 065, about 40 of them in its ECO's extraction rounds), the slice's build 37 to 42 min, the top's sign-off 14 to 16 min and the own checks about 11 min. A stage keeps its results while the content of its inputs is unchanged
 (`scripts/stage_refresh.sh`), whatever their dates. The top builds from its
 own copy of the slice views (`build/cistus_flc/slice_views`), refreshed when
 a top target starts.
