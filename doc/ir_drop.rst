@@ -441,5 +441,6 @@ at the input of ``clk_sram_delay_5``, two nets of the slices' clock delay
 chain and ``scan_in[17]``), so its routing, LVS and parasitics checks failed.
 Run 066b, the signed-off top, is the same placement with those nets routed,
 and its ``ir`` check reads the same drops (3.89 mV on VDD, 4.71 mV on VSS at
-253.2 mW) and ``make ir-combined`` the same 4.41 mV. The tables on this page
-are read from run 066's files.
+253.2 mW) and ``make ir-combined`` the same 4.41 mV. Its voltage files differ
+from run 066's by at most 4 uV at any instance, so the tables and maps on
+this page, read from run 066's files, hold for run 066b to that figure.
