@@ -30,9 +30,9 @@ SLICE_SCRIPTS_floorplan = $(addprefix $(SLICE_FLOW_DIR)/,floorplan.tcl macros.tc
 SLICE_SCRIPTS_place = $(addprefix $(SLICE_FLOW_DIR)/,placement.tcl scan.tcl route.tcl) \
   flow/lib/detail_place.tcl flow/lib/place.tcl flow/lib/ties.tcl flow/lib/scan.tcl flow/lib/fastroute.tcl
 SLICE_SCRIPTS_cts = $(addprefix $(SLICE_FLOW_DIR)/,clock_prepare.tcl clock.tcl) flow/lib/clock.tcl flow/lib/place.tcl
-SLICE_SCRIPTS_route = $(SLICE_FLOW_DIR)/route.tcl flow/lib/fastroute.tcl
+SLICE_SCRIPTS_route = $(addprefix $(SLICE_FLOW_DIR)/,global_route.tcl route.tcl) flow/lib/fastroute.tcl flow/lib/antenna.tcl flow/lib/clock.tcl
 SLICE_SCRIPTS_finish =
-SLICE_SCRIPTS_eco = $(SLICE_FLOW_DIR)/eco.tcl flow/lib/place.tcl flow/lib/eco.tcl
+SLICE_SCRIPTS_eco = $(SLICE_FLOW_DIR)/eco.tcl flow/lib/antenna.tcl flow/lib/place.tcl flow/lib/eco.tcl
 SLICE_VERILOG := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('designs/cistus_slice.json'))['files']))")
 SLICE_PREVIOUS_synth = -
 SLICE_PREVIOUS_floorplan = synth

@@ -182,3 +182,38 @@ check-layout-bad:
 	grep "FAIL IR source VSS at (1006.70, 1173.58) on TopMetal2 lies on no VSS shape that reaches the die edge" $(LAYOUT_BAD)/top.log
 	grep "FAIL VSS has 0 taps on the north edge, three planned" $(LAYOUT_BAD)/top.log
 	@echo "check_layout rejected the faulty slice and top, as it must"
+
+# Antenna rules on a level's GDS, the macros' metal and gates included, by
+# the strict copy of the kit's antenna deck (scripts/antenna_check.sh), which
+# counts a diode or a driver only from the metal that joins it. The sites of
+# a fault are then named from the level's database, and from the slice's for
+# a site inside a slice (scripts/antenna_names.py). The top's deck takes
+# about half an hour or more.
+ANTENNA_WORK = $(PHYSICAL_WORK)/antenna
+ANTENNA_THREADS ?= 4
+GDS ?= $(PHYSICAL_RESULTS_$(LEVEL))/6_final.gds
+ANTENNA_OUT = $(ANTENNA_WORK)/$(LEVEL)
+
+.PHONY: check-antenna check-antenna-bad
+check-antenna:
+	@status=0; scripts/antenna_check.sh $(GDS) $(LEVEL) $(ANTENNA_OUT) $(ANTENNA_THREADS) || status=$$?; \
+	if [ $$status != 0 ] && [ -s $(ANTENNA_OUT)/sites.tsv ]; then \
+	  openroad -no_splash -python -exit scripts/antenna_names.py $(ANTENNA_OUT)/sites.tsv $(DB) \
+	    $(PHYSICAL_RESULTS_cistus_slice)/6_final.odb 2>&1 | grep -v ORD-0039 | tee $(ANTENNA_OUT)/names.txt; fi; \
+	exit $$status
+
+# Passes only when the check fails the two gates of a small layout whose
+# Metal3 wire no diode joins below Metal4 (tests/cases/antenna_bad), and
+# passes the one beside them whose diode joins on Metal2
+ANTENNA_BAD = $(ANTENNA_WORK)/bad
+check-antenna-bad:
+	mkdir -p $(ANTENNA_BAD)
+	$(PYTHON_EXE) tests/cases/antenna_bad/make_bad.py $(ANTENNA_BAD)/antenna_bad.gds \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+	if scripts/antenna_check.sh $(ANTENNA_BAD)/antenna_bad.gds antenna_bad $(ANTENNA_BAD)/check 1 \
+	  >$(ANTENNA_BAD)/check.log 2>&1; then \
+	  cat $(ANTENNA_BAD)/check.log; echo "the antenna check accepted the faulty layout"; exit 1; \
+	fi
+	cat $(ANTENNA_BAD)/check.log
+	tail -n +2 $(ANTENNA_BAD)/check/sites.tsv | cut -f 1,3,4 | diff tests/cases/antenna_bad/expected_sites.tsv -
+	@echo "the antenna check failed the two gates without a low diode and passed the third, as it must"

@@ -31,14 +31,20 @@ step() {
   return "$status"
 }
 
-# Slice to GDS and its views; then the slice's sign-off runs beside the
-# top's build, which needs only the views
+# Slice to GDS and its views; then the slice's sign-off and antenna check
+# run beside the top's build, which needs only the views, and the top's
+# antenna check beside the top's sign-off
 step slice_build make slice-final slice-views
 step slice_signoff make slice-signoff &
 slice_signoff=$!
+step antenna_slice make check-antenna LEVEL=cistus_slice &
+antenna_slice=$!
 step top_build make top-final
 wait "$slice_signoff"
+step antenna_top make check-antenna LEVEL=cistus_flc &
+antenna_top=$!
 step top_signoff make top-signoff
+wait "$antenna_slice"
 
 # The project's own checks
 step xcheck make xcheck
@@ -51,6 +57,7 @@ step flat_timing make flat-timing
 step layout_slice make check-layout LEVEL=cistus_slice DB=$slice/6_final.odb
 step layout_top make check-layout LEVEL=cistus_flc DB=$top/6_final.odb
 step ir_combined make ir-combined
+wait "$antenna_top"
 
 passed=0
 failed=0

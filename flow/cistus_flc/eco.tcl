@@ -13,6 +13,7 @@
 source $::env(CISTUS_ROOT)/flow/lib/place.tcl
 source $::env(CISTUS_ROOT)/flow/lib/clock.tcl
 source $::env(CISTUS_ROOT)/flow/lib/eco.tcl
+source $::env(CISTUS_ROOT)/flow/lib/antenna.tcl
 
 # Corners and parasitics
 set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
@@ -208,6 +209,10 @@ repair_design -cap_margin 20 -slew_margin 15
 # the rounds' repair did on run 058's.
 repair_timing -setup -setup_margin 0.03 -skip_last_gasp -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
+# The repairs and the branch cells split nets at macro pins: diodes where
+# a pin or gate lost its own (flow/lib/antenna.tcl)
+set antenna_masters {cistus_slice RM_IHPSG13_2P_256x32_c2_bm_bist}
+cistus::macro_pin_diodes $antenna_masters eco_antenna
 cistus::legalize_new $before
 check_placement -verbose
 
@@ -310,6 +315,7 @@ while 1 {
         [expr {$trunk_x + 30.0}] [expr {$port_y + 14.0}] eco${round}_clk_slice_delay
     }
   }
+  cistus::macro_pin_diodes $antenna_masters eco${round}_antenna
   cistus::legalize_new $placed
   set changed 0
   foreach inst [$block getInsts] {
@@ -344,6 +350,10 @@ foreach net [$block getNets] {
 }
 if {[llength $unrouted]} {
   utl::error FLW 953 "[llength $unrouted] signal nets have no wires: [lrange $unrouted 0 9]"
+}
+# Every macro pin and every gate that a macro drives keeps a diode of its own
+if {[cistus::macro_pin_diodes $antenna_masters - 1]} {
+  utl::error FLW 954 "macro pins or gates without an antenna diode after the ECO"
 }
 
 # Fill and supplies

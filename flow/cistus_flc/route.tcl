@@ -1,4 +1,4 @@
-# Global routing settings of the top, and antenna cells at the slice pins
+# Global routing settings of the top, and antenna cells at the macro pins
 
 source $::env(CISTUS_ROOT)/flow/lib/fastroute.tcl
 source $::env(CISTUS_ROOT)/flow/lib/clock.tcl
@@ -27,41 +27,10 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 set ::clock_tree_built 1
 read_sdc $::env(CISTUS_ROOT)/flow/cistus_flc/flow.sdc
 
-# The slice's abstract carries no antenna values, so check_antennas cannot
-# see the gate area behind a slice input, nor the wire that a slice output
-# adds to the gates it drives. Each slice input and each gate that a slice
-# drives gets an antenna diode of its own beside it before routing.
-set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set count 0
-proc cistus::add_diode {block diode net x y name} {
-  set inst [odb::dbInst_create $block $diode $name]
-  cistus::move_to $inst $x $y
-  [$inst findITerm A] connect $net
-}
-foreach slice [cistus::instances_of cistus_slice] {
-  foreach pin [$slice getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$pin isInputSignal]} {
-      set box [$pin getBBox]
-      set x [cistus::um [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [cistus::um [$box yMin]]
-      set y [expr {$y < [cistus::um [[$slice getBBox] yMin]] + 1.0 ? $y - 8.0 : $y + 8.0}]
-      cistus::add_diode $block $diode $net $x $y slice_antenna_$count
-      incr count
-    } elseif {[$pin isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {$load eq $pin || ![$load isInputSignal]} continue
-        if {[[$load getInst] getMaster] eq $diode} continue
-        lassign [cistus::center [$load getInst]] x y
-        cistus::add_diode $block $diode $net [expr {[cistus::um $x] + 2.0}] [cistus::um $y] slice_antenna_$count
-        incr count
-      }
-    }
-  }
-}
-utl::info FLW 970 "$count antenna diodes at the slice pins"
+# Antenna diodes at every input pin of the slices and buffer SRAMs and
+# beside every gate that they drive (flow/lib/antenna.tcl)
+source $::env(CISTUS_ROOT)/flow/lib/antenna.tcl
+cistus::macro_pin_diodes {cistus_slice RM_IHPSG13_2P_256x32_c2_bm_bist} macro_antenna
 global_connect
 detailed_placement
 check_placement

@@ -58,9 +58,9 @@ TOP_SCRIPTS_floorplan = $(addprefix $(TOP_FLOW_DIR)/,floorplan.tcl keepout.tcl p
 TOP_SCRIPTS_place = $(addprefix $(TOP_FLOW_DIR)/,placement.tcl fence_release.tcl scan.tcl) \
   flow/lib/detail_place.tcl flow/lib/place.tcl flow/lib/scan.tcl
 TOP_SCRIPTS_cts = $(addprefix $(TOP_FLOW_DIR)/,clock_prepare.tcl clock.tcl) flow/lib/clock.tcl flow/lib/place.tcl
-TOP_SCRIPTS_route = $(TOP_FLOW_DIR)/route.tcl flow/lib/fastroute.tcl
+TOP_SCRIPTS_route = $(TOP_FLOW_DIR)/route.tcl flow/lib/fastroute.tcl flow/lib/antenna.tcl
 TOP_SCRIPTS_finish = $(TOP_SLICE_GDS)
-TOP_SCRIPTS_eco = $(TOP_FLOW_DIR)/eco.tcl flow/lib/clock.tcl flow/lib/place.tcl flow/lib/eco.tcl flow/lib/extract.tcl $(TOP_SLICE_LIBS)
+TOP_SCRIPTS_eco = $(TOP_FLOW_DIR)/eco.tcl flow/lib/antenna.tcl flow/lib/clock.tcl flow/lib/place.tcl flow/lib/eco.tcl flow/lib/extract.tcl $(TOP_SLICE_LIBS)
 TOP_PREVIOUS_synth = -
 TOP_PREVIOUS_floorplan = synth
 TOP_PREVIOUS_place = floorplan

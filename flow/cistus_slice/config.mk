@@ -102,7 +102,7 @@ export CAP_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0.15
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
 
 # Finishing
 # Plain fill only: the kit's decap cells break M1.b beside some cells. The

@@ -8,6 +8,7 @@
 
 source $::env(CISTUS_ROOT)/flow/lib/place.tcl
 source $::env(CISTUS_ROOT)/flow/lib/eco.tcl
+source $::env(CISTUS_ROOT)/flow/lib/antenna.tcl
 
 # Corners and parasitics
 set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
@@ -112,6 +113,10 @@ proc cistus::trade_address_hold {pins setup_goal hold_floor} {
       [get_full_name $pin] $best $current $setup $best_setup [get_property $pin slack_min]]
   }
 }
+# The repairs split nets at the SRAM pins: diodes where a pin or gate lost
+# its own (flow/lib/antenna.tcl)
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+cistus::macro_pin_diodes $sram_master eco_antenna
 cistus::legalize_new $before
 check_placement -verbose
 
@@ -153,6 +158,7 @@ for {set round 0} {$round < 3} {incr round} {
   # cells' parasitics (EST-0104)
   repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal -skip_pin_swap
   cistus::trade_address_hold [get_pins */u_sram/u_macro/B_ADDR*] 0.05 -0.1
+  cistus::macro_pin_diodes $sram_master eco${round}_antenna
   cistus::legalize_new $placed
   set changed 0
   foreach inst [$block getInsts] {
@@ -163,7 +169,9 @@ for {set round 0} {$round < 3} {incr round} {
   }
   utl::info FLW 908 "extracted round $round: $changed cells added, moved or resized"
   if {!$changed} {
-    global_route -end_incremental
+    # with the detailed router too: the global router rips up the wires of
+    # the nets that the hold trade's trials marked
+    cistus::route_eco
     break
   }
   set touched [cistus::unroute_touched $placed 0]
@@ -224,11 +232,28 @@ if {[llength $antenna_pins]} {
     utl::info FLW 909 "$pin_name: sg13g2_buf_4 in front, for the antenna rule on $net_name"
     incr index
   }
+  cistus::macro_pin_diodes $sram_master eco_port_antenna
   cistus::legalize_new $placed
   cistus::unroute_touched $placed 0
   cistus::route_eco
 }
 file delete $::env(ECO_OUT).antenna.rpt
+
+# Every signal net routed, and every SRAM pin and gate that an SRAM drives
+# with a diode of its own
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  utl::error FLW 955 "[llength $unrouted] signal nets have no wires: [lrange $unrouted 0 9]"
+}
+if {[cistus::macro_pin_diodes $sram_master - 1]} {
+  utl::error FLW 956 "SRAM pins or gates without an antenna diode after the ECO"
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
