@@ -210,9 +210,13 @@ repair_design -cap_margin 20 -slew_margin 15
 repair_timing -setup -setup_margin 0.03 -skip_last_gasp -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 # The repairs and the branch cells split nets at macro pins: diodes where
-# a pin or gate lost its own (flow/lib/antenna.tcl)
+# a pin or gate lost its own (flow/lib/antenna.tcl). Where slice pins stand
+# a micron apart, legalization puts their diodes up to 28 um from the pins
+# (run 067's first top), so a diode counts here within 40 um, and the
+# check after the ECO fails a pin with none within 80 um.
 set antenna_masters {cistus_slice RM_IHPSG13_2P_256x32_c2_bm_bist}
-cistus::macro_pin_diodes $antenna_masters eco_antenna
+set antenna_reach 40.0
+cistus::macro_pin_diodes $antenna_masters eco_antenna 0 $antenna_reach
 cistus::legalize_new $before
 check_placement -verbose
 
@@ -315,7 +319,7 @@ while 1 {
         [expr {$trunk_x + 30.0}] [expr {$port_y + 14.0}] eco${round}_clk_slice_delay
     }
   }
-  cistus::macro_pin_diodes $antenna_masters eco${round}_antenna
+  cistus::macro_pin_diodes $antenna_masters eco${round}_antenna 0 $antenna_reach
   cistus::legalize_new $placed
   set changed 0
   foreach inst [$block getInsts] {
@@ -352,7 +356,7 @@ if {[llength $unrouted]} {
   utl::error FLW 953 "[llength $unrouted] signal nets have no wires: [lrange $unrouted 0 9]"
 }
 # Every macro pin and every gate that a macro drives keeps a diode of its own
-if {[cistus::macro_pin_diodes $antenna_masters - 1]} {
+if {[cistus::macro_pin_diodes $antenna_masters - 1 [expr {2 * $antenna_reach}]]} {
   utl::error FLW 954 "macro pins or gates without an antenna diode after the ECO"
 }
 
