@@ -8,14 +8,16 @@ instantiates only ``cistus_flc``, and the slice's views come along for the
 chip's own timing of the hierarchy. What the ports and registers do, and what
 a reset does, is in the `interface`_ document.
 
-Both levels are signed off in release 1.2. In run 066b, a ``make signoff``
-of commit ``b813ac5`` in the folder of the clean run 066, the sign-offs of
-the slice and the top and their release runs all say SIGNOFF PASS, and the
-project's own checks of both levels pass. Release 1.2 recovers area in the
-slice (its clock tree and tie cells) and brings the top's supply taps to the
-die edge (see `Supply`_), with the RTL, outline, pins and port budgets of
-release 1.1. Layout, timing and IR figures below come from the routed
-databases of run 066b unless another run is named.
+Both levels pass sign-off in run 067, a ``make signoff`` of commit
+``c214172``: the sign-offs of the slice and the top and their release runs
+say SIGNOFF PASS. Two of the project's own checks fail, each by a small
+margin, and stand in ``signoff/pending``: the strict antenna check at one
+slice pin of the top (see `Antennas`_), and flat timing, which misses hold
+at fast by 0.014 ns at the input ``stream_ready`` (see `Port budgets`_). Run 067
+gives every macro pin an antenna diode of its own (``runs/067_antenna_diodes.rst``),
+with the RTL, outline, pins, port budgets and supply taps of release 1.2.
+Layout, timing and IR figures below come from the routed databases of run
+067 unless another run is named.
 
 Outline
 -------
@@ -104,6 +106,14 @@ never changes before that arrival. The constraints drive each input from an
    ``rst_n``, ``presetn``             in    none   none      asynchronous (see `Resets`_)
    =================================  ====  =====  ========  ======================================
 
+Flat timing of run 067 (``make flat-timing``, both levels' netlists and
+SPEF) reads hold -0.014 ns at fast from ``stream_ready`` to
+``u_stream_out.transfer_seen`` (-0.008 ns to ``u_stream_out.skid_count[0]``):
+timed from the flat mean arrival (2.053 ns at fast) with no delay outside,
+the input arrives 0.014 ns too early. The top's own sign-off, which times
+the port from the top's mean, reads no miss. A link register whose output
+changes 0.014 ns or more after that mean arrival at fast meets it.
+
 Inside, an input with 3.3 ns outside has 3.78 ns to its register after the
 220 ps of setup uncertainty, and the stream has 3.43 ns from the clock to its
 pin. In ``shift`` every port has 10 ns outside at the 40 ns period.
@@ -126,19 +136,19 @@ pin at 2.4 ns and the slice's own tree adds 2.7 ns.
    ====================================  ===========================  =========================  ======
    Figure                                Target                       Measured                   Run
    ====================================  ===========================  =========================  ======
-   top ``clk`` pin to every register     5.1 ns within 0.1 ns         5.176 ns                   066b
-   top ``clk`` pin to the slice pins     2.4 ns within 0.1 ns,        2.433 ns mean (2.440,      066b
-                                         pins within 0.05 ns          2.442, 2.426, 2.424)
-   slice ``clk`` pin to its registers    2.7 ns within 0.1 ns         2.715 ns                   066b
-   skew among all registers, flat        at most 0.8 ns               0.496 ns                   066b
+   top ``clk`` pin to every register     5.1 ns within 0.1 ns         5.123 ns                   067
+   top ``clk`` pin to the slice pins     2.4 ns within 0.1 ns,        2.395 ns mean (2.397,      067
+                                         pins within 0.05 ns          2.403, 2.393, 2.387)
+   slice ``clk`` pin to its registers    2.7 ns within 0.1 ns         2.731 ns                   067
+   skew among all registers, flat        at most 0.8 ns               0.470 ns                   067
    ====================================  ===========================  =========================  ======
 
-Every figure meets its target. The slice pins lie 0.018 ns apart, because
+Every figure meets its target. The slice pins lie 0.016 ns apart, because
 the top's ECO trims them on its own extraction by resizing the cells of the
 delay chains in front of each pin. The buffer SRAMs' clock pins are clocked
 up to 0.6 ns ahead of the registers around them, outside these figures.
-``pclk`` has no insertion target, and the timing model of run 066b gives 0.66
-to 0.68 ns at slow.
+``pclk`` has no insertion target, and the timing model of run 067 gives 0.66
+to 0.69 ns at slow.
 
 Supply
 ------
@@ -179,12 +189,32 @@ Chip straps that meet the taps keep 5 um from any parallel TopMetal2 line
 where either is wider than 5 um and they run side by side for more than
 50 um. The static drop is held to 2% a rail at 1.25 times the virus
 workload's power, which is 1.6% at that power, shared as 0.8% a level. Fed at
-the taps, run 066b's top reads 0.32% (3.89 mV, VDD) and 0.39% (4.71 mV, VSS)
+the taps, run 067's top reads 0.36% (4.29 mV, VDD) and 0.41% (4.88 mV, VSS)
 at 253 mW, and the slice 0.04% (0.51 mV) at 54.1 mW. Added at each slice's
-supply pins and scaled by 1.25, the two levels' drops reach 4.41 mV (0.37%)
+supply pins and scaled by 1.25, the two levels' drops reach 4.42 mV (0.37%)
 at worst, at ``u_slice1`` on VSS, against the 24 mV of the limit (``make
 ir-combined``). The drop from the pad ring to the taps is the chip's and is
 not included.
+
+Antennas
+--------
+
+Neither abstract carries antenna values, so a chip's ``check_antennas``
+sees no gate behind an input pin of ``cistus_flc`` and no wire inside it,
+and the kit's antenna rule counts a diode or driver only from the metal
+that joins it to the gate. Inside the block every input pin of the slices
+and buffer SRAMs, and every gate that they drive, has an
+``sg13g2_antennanp`` of its own on the same net (``flow/lib/antenna.tcl``),
+and the slice gives its SRAMs the same. The flow gives the block's
+own input pins no diode of their own: the chip gives each input pin of ``cistus_flc`` a diode
+beside it, joined on the pin's layer or below, and each gate that an
+output drives a diode beside the gate.
+
+``make check-antenna`` judges each level's GDS, the macros' metal and gates
+included. On run 067 the slice passes, and the top fails at one site,
+``u_slice2/cfg_channel_enable[3]``: a Metal4 slice pin whose diode and
+driver join its net only through Metal5, at a ratio of 200.1 against 200
+(``signoff/pending``).
 
 Resets
 ------
@@ -210,7 +240,7 @@ of one clock only, so there are no lockup latches. The registers of the two
 reset synchronizers (four flops) are the only ones off the chains. The SRAMs
 are not tested through scan, and their BIST ports are tied off inside.
 
-.. table:: Scan chains (``make scan-check-top``, run 066b database)
+.. table:: Scan chains (``make scan-check-top``, run 067 database)
 
    ==========  ==============================  =====  ======================  ==============
    Chains      Ports                           Clock  Registers               Length
@@ -285,7 +315,7 @@ checks, and the bound between the clocks drops their hold check.
 The scan shift testbench keeps the rule itself. Before its flush it makes
 one capture as above, with each change 1 ns after an edge, and it fails when
 any of its own ``scan_en`` changes breaks the rule. ``make scan-check`` and
-``make scan-check-top`` pass with it on the final databases of run 066b, and
+``make scan-check-top`` pass with it on the final databases of run 067, and
 ``make scan-check-bad`` and
 ``scan-check-top-bad`` show it failing with the changes moved to 20 ns after
 an edge (too close to the next) and to the edge itself.
@@ -350,7 +380,7 @@ project's SDC as the flow does once the clock tree is built
 ``write_sdc``. The clocks are propagated in the written file, and every input
 and output delay names the clock pin of the register nearest the mean arrival
 as its ``-reference_pin``. For example, the top's compare inputs count their
-3.3 ns from the clock at ``u_packetizer.g_counter[28].count[21]$_DFF_PN0_/CLK``. Because
+3.3 ns from the clock at ``u_packetizer.g_counter[10].count[18]$_DFF_PN0_/CLK``. Because
 that pin lies inside the block, the file times the level's netlist with its
 SPEF, not the Liberty models.
 
@@ -362,7 +392,7 @@ outputs within 1 ps of the project's SDC on the database. Otherwise the target
 fails. We time the project's SDC on the database and not on the netlist,
 because on a netlist alone the helper cannot tell macros from registers. It
 then counts the SRAM and slice clock pins into the mean (for ``clk`` at the
-top, 5.161 ns against the 5.165 ns that sign-off measures) and picks another
+top, 5.161 ns against the 5.165 ns that sign-off measured in run 066b) and picks another
 reference pin.
 
 .. table:: Worst slack at slow, the same for both SDC files of a mode
@@ -370,10 +400,10 @@ reference pin.
    ================  ======  ==========  =========
    Level             Mode    Setup (ns)  Hold (ns)
    ================  ======  ==========  =========
-   ``cistus_slice``  func    +0.031      +0.239
-   ``cistus_slice``  shift   +26.218     +0.239
-   ``cistus_flc``    func    +0.047      +0.077
-   ``cistus_flc``    shift   +0.846      +0.191
+   ``cistus_slice``  func    +0.078      +0.147
+   ``cistus_slice``  shift   +26.273     +0.147
+   ``cistus_flc``    func    +0.040      +0.122
+   ``cistus_flc``    shift   +0.879      +0.122
    ================  ======  ==========  =========
 
 ``make handoff-bad`` shows the target refusing a missing sign-off run and the
@@ -383,7 +413,7 @@ sources the helper, a copy without its reference pins, whose budgets then
 count from the clock port, and a copy whose reference pins are not in the
 netlist.
 
-The current views come from the final databases of run 066b, written by
+The current views come from the final databases of run 067, written by
 ``make handoff``. The top's views take the slice's from the top's own copy
 (``build/cistus_flc/slice_views``), which its sign-off read.
 

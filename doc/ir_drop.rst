@@ -35,6 +35,15 @@ segment beside them, and every figure on this page is read from those files.
    Top    |top before|         |top after|
    =====  ===================  ==========================
 
+Run 067, which adds the antenna diodes at the macro pins
+(``runs/067_antenna_diodes.rst``) on the same grid and taps, reads the top at
+4.29 mV VDD (0.36%, ``clk_sram_trunk_4``) and 4.88 mV VSS (0.41%,
+``hold11156``) at 253.0 mW, and the slice at 0.51 mV VDD and 0.46 mV VSS at
+54.1 mW. The top's worst spots and the slice's worst VDD spot lie within
+15 um of run 066's; the slice's worst VSS spot is now at
+``clkbuf_2_3_0_clk`` (1063, 419). The maps and tables below stay those of
+run 066.
+
 Run 054 was the top's first sign-off on the first grid (7.24% and 5.55%). Its
 current table gave the cause, but its voltage files were not kept, so the top
 before the change is shown with run 056, a clean build of the same grid (7.23%

@@ -89,3 +89,7 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells
 066_clean_top,2026-12-27 15:29,top sign-off in make signoff of 5e7e048 (FAIL: four nets without wires after the ECO's last round; setup +0.013 ns; IR 4.71 mV at the taps; DRC clean),0.013,0.000,0.026,0,0,385723,,19017
 066b_top,2026-12-27 16:45,top sign-off in make signoff of b813ac5 in run 066's folder (SIGNOFF PASS; all 14 steps pass; flat hold +0.007 ns),0.021,0.000,0.029,0,0,385723,,19017
 066b_release,2026-12-27 17:05,signoff run --release of run 066b's top (SIGNOFF PASS with 31) and make handoff of both levels,0.021,0.000,0.029,0,0,385723,,19017
+067_slice_before,2026-12-27 23:32,strict antenna check of the slice of efba0a6 rebuilt at 12 threads (one site: 213.3 on Metal3 inside u_pair3's SRAM at A_DIN[2]),,,,,,,,
+067_first_top,2026-12-28 01:00,top of 36c2851 on the slice of efba0a6 (stopped in its ECO: 209 slice pins and gates without a diode within 20 um on the base; the ECO added 219 then 171 and 168 diodes at that reach),,,,,,,,
+067_slice,2026-12-28 00:47,slice sign-off of 36c2851 (SIGNOFF PASS; --release PASS with 30; strict antenna check clean),0.078,0.000,0.037,0,0,459466,53.4,28670
+067_top,2026-12-28 02:26,top sign-off in make signoff of c214172 (SIGNOFF PASS; strict antenna check fails one site at 200.1; flat hold -0.014 ns at stream_ready),0.040,0.000,0.020,0,0,385052,,19134
