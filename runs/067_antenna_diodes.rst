@@ -97,10 +97,11 @@ slice step took 3 minutes); 128 minutes, 14 of 16 steps pass.
   (Metal2 103, Metal3 22) and the top's Metal4 into the pin 74. The pin's
   diode stands 10.7 um away, but it and the driver join the net only
   through Metal5. This is listed as a miss.
-- Slice sign-off: SIGNOFF PASS (29, and ``--release`` PASS with 30); setup
+- Slice sign-off: SIGNOFF PASS (29, and ``--release`` PASS with 30, also run
+  again with this run's rows in ``signoff/pending``); setup
   +0.078 ns at slow, hold +0.147 ns at slow and +0.037 ns at fast; 54.1 mW;
   IR 0.51 mV (VDD); DRC clean in 838 s; 28,670 cells, 53.4% utilization.
-- Top sign-off: SIGNOFF PASS (30); setup +0.040 ns at slow
+- Top sign-off: SIGNOFF PASS (30, and ``--release`` PASS with 31); setup +0.040 ns at slow
   (``u_packetizer.packet_count[5]`` to ``idle_due``), hold +0.122 ns at
   slow and +0.020 ns at fast; 253.0 mW; IR 4.88 mV VSS (0.41%) and
   4.29 mV VDD (0.36%); DRC clean in 1,163 s; 19,134 cells, 133,814 in all.
@@ -114,5 +115,11 @@ slice step took 3 minutes); 128 minutes, 14 of 16 steps pass.
   and the flow repairs only the scan inputs for hold against it. The top's
   own sign-off reads no hold miss. Setup is met (+0.040 ns).
 
-Both misses stand in ``signoff/pending``; a new top build would take
-about two hours with its sign-off and checks.
+- ``make handoff`` on these databases passes: each written SDC gives the
+  project's slacks within 1 ps (top ``func`` setup +0.040 ns, hold
+  +0.122 ns at slow), and neither abstract carries antenna values.
+
+Both misses stand in ``signoff/pending``, beside a ``tool:`` row for each
+level, since sign-off's antenna check cannot judge a fault across or inside
+a macro. A new top build would take about two hours with its sign-off and
+checks.

@@ -207,7 +207,9 @@ under 0.8%; the smaller tree cells widened the slice's skew (0.263 to
 0.326 ns); the top's clock tree is still `sg13g2_buf_16` throughout, which
 none of its figures calls to change; the ECOs find the nets to reroute from
 the cells that changed master or place, so any other netlist edit there
-needs its own reroute; `flow/lib/ties.tcl` repeats six lines of the older
+needs its own reroute; both ECOs repeat the nine lines that stop on a
+signal net without wires, which a shared procedure in `flow/lib/eco.tcl`
+would serve, at the cost of rebuilding both ECOs; `flow/lib/ties.tcl` repeats six lines of the older
 `cistus::merge_ties`, which the top still uses; the flow's message numbers
 FLW-0931, 0932 and 0942 are each used by two scripts; the slice's SRAMs
 have two supply terminals a rail in the IR files; the top bench's virus
