@@ -15,15 +15,18 @@ two SRAMs for the packet buffer).
 The figures below come from run 067 (`runs/067_antenna_diodes.rst`), a
 `make signoff` of commit `c214172` in a clean clone, with the slice's build
 folder of `36c2851` copied in (the slice's flow is the same in both, so its
-stages were current by content). Each level's sign-off and its `signoff
+stages were current by content); later commits change documents only.
+Each level's sign-off and its `signoff
 run --release` say SIGNOFF PASS, and 14 of the 16 steps of `make signoff`
 pass. **Two misses are open** (`signoff/pending`): the project's
 strict antenna check fails the top at one slice pin, at a ratio of 200.1
 against 200, and flat timing misses hold at fast by 0.014 ns at the input
 `stream_ready`. The layout of release 1.2 (`b813ac5`) breaks the kit's
 antenna rule in its GDS where sign-off's antenna check cannot see: inside
-an SRAM of the slice (213.3 against 200, rebuilt here) and at slice pins of
-the top, whose diodes the repairs after them had split off.
+an SRAM of the slice (213.3 against 200, its slice rebuilt here), and at
+slice pins of the top, where repairs after the diodes went in split nets
+from them (the top of release 1.2 was not rebuilt here; run 067's first
+top shows the splits).
 
 ## Release 1.2
 
